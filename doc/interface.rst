@@ -74,7 +74,9 @@ simply waits, with ``ctl_req`` high, until it is served.
 The port holds off:
 
 - every access while ``ctl_rst_n`` is asserted or its synchronizer has not
-  released it (edges 1 to 3 after it rises);
+  released it (edges 1 to 3 after it rises). The assertion passes the same
+  synchronizer, so an access sampled at the first two edges after
+  ``ctl_rst_n`` falls may still be served;
 - writes to the staging and command registers while the busy flag is set or
   the core is in reset;
 - reads of the read-back and snapshot registers while the busy flag is set
