@@ -10,12 +10,16 @@ module mle_trie_level #(
   output logic [7:0]  result_ptr
 );
 
+  function automatic logic [2:0] count4(input logic [3:0] bits);
+    return ({2'b0, bits[0]} + {2'b0, bits[1]}) + ({2'b0, bits[2]} + {2'b0, bits[3]});
+  endfunction
+
   function automatic logic [4:0] popcount(input logic [15:0] bits);
-    logic [4:0] count;
-    count = '0;
-    for (int i = 0; i < 16; i++)
-      count = count + {4'b0, bits[i]};
-    return count;
+    logic [3:0] low;
+    logic [3:0] high;
+    low = {1'b0, count4(bits[3:0])} + {1'b0, count4(bits[7:4])};
+    high = {1'b0, count4(bits[11:8])} + {1'b0, count4(bits[15:12])};
+    return {1'b0, low} + {1'b0, high};
   endfunction
 
   // NODE FIELDS
@@ -29,45 +33,55 @@ module mle_trie_level #(
   assign child_base = node[38:31];
   assign result_base = node[46:39];
 
-  // CHILD
-  logic [15:0] below_key;
-  logic [4:0]  child_rank;
+  // RANKS FOR EVERY KEY VALUE
+  // The ranks depend on the node word alone, so all sixteen are formed side
+  // by side and the key, which is early, only drives the final selects.
+  logic [4:0]  child_below [16];
+  logic [4:0]  internal_below [15];
+  logic [4:0]  internal_total;
+  logic [15:0] key_match;
+  logic [4:0]  key_rank [16];
 
-  assign below_key = ~(16'hffff << key);
-  assign child_rank = popcount(child & below_key);
+  for (genvar p = 0; p < 15; p++) begin : internal_prefix
+    assign internal_below[p] = popcount({1'b0, internal & 15'((1 << p) - 1)});
+  end
+
+  assign internal_total = popcount({1'b0, internal});
+
+  for (genvar k = 0; k < 16; k++) begin : key_value
+    localparam int P1 = 1 + (k >> 3);
+    localparam int P2 = 3 + (k >> 2);
+    localparam int P3 = 7 + (k >> 1);
+    logic [4:0] internal_rank;
+
+    assign child_below[k] = popcount(child & 16'((1 << k) - 1));
+
+    // longest internal prefix
+    always_comb begin
+      if (internal[P3])
+        internal_rank = internal_below[P3];
+      else if (internal[P2])
+        internal_rank = internal_below[P2];
+      else if (internal[P1])
+        internal_rank = internal_below[P1];
+      else
+        internal_rank = 5'd0;
+    end
+
+    // In the last level a set child bit is the length-4 prefix and ranks after every internal one.
+    if (LAST) begin : full
+      assign key_match[k] = child[k] | internal[P3] | internal[P2] | internal[P1] | internal[0];
+      assign key_rank[k] = child[k] ? internal_total + child_below[k] : internal_rank;
+    end else begin : partial
+      assign key_match[k] = internal[P3] | internal[P2] | internal[P1] | internal[0];
+      assign key_rank[k] = internal_rank;
+    end
+  end
+
+  // KEY SELECT
   assign child_exists = LAST ? 1'b0 : child[key];
-  assign child_addr = child_base + {3'b0, child_rank};
-
-  // INTERNAL PREFIXES
-  logic [3:0] length_hit;
-  logic [4:0] length_rank [4];
-
-  for (genvar l = 0; l < 4; l++) begin : length
-    localparam logic [3:0] FIRST = 4'((1 << l) - 1);
-    logic [3:0] position;
-    assign position = FIRST + 4'({4'b0, key} >> (4 - l));
-    assign length_hit[l] = internal[position];
-    assign length_rank[l] = popcount({1'b0, internal & ~(15'h7fff << position)});
-  end
-
-  // LONGEST MATCH
-  logic [4:0] internal_rank;
-
-  always_comb begin
-    internal_rank = length_rank[0];
-    for (int l = 1; l < 4; l++)
-      if (length_hit[l])
-        internal_rank = length_rank[l];
-  end
-
-  // In the last level a set child bit is the length-4 prefix and ranks after every internal one.
-  logic       full_hit;
-  logic [4:0] full_rank;
-
-  assign full_hit = LAST & child[key];
-  assign full_rank = popcount({1'b0, internal}) + child_rank;
-
-  assign match = full_hit | (|length_hit);
-  assign result_ptr = result_base + {3'b0, full_hit ? full_rank : internal_rank};
+  assign child_addr = child_base + {3'b0, child_below[key]};
+  assign match = key_match[key];
+  assign result_ptr = result_base + {3'b0, key_rank[key]};
 
 endmodule
