@@ -24,7 +24,7 @@ port               dir   width  clock      meaning
 ``rsp_valid``      out   1      core_clk   a response is on the bus this cycle
 ``rsp_tag``        out   16     core_clk   the request's tag
 ``rsp_rlp``        out   16     core_clk   replication-list pointer
-``rsp_class``      out   2      core_clk   0 miss, 1 (S,G) hit, 2 (*,G) hit, 3 error
+``rsp_class``      out   2      core_clk   0 miss, 1 (S,G) hit, 2 (\*,G) hit, 3 error
 ``rsp_action``     out   2      core_clk   0 pass, 1 drop, 2 punt
 ``ctl_req``        in    1      ctl_clk    access request
 ``ctl_write``      in    1      ctl_clk    1 write, 0 read
@@ -47,9 +47,9 @@ Request and response
 --------------------
 
 The bus has no backpressure. A request is taken in every cycle in which
-``req_valid`` is high. Its response appears exactly 25 cycles later: a
+``req_valid`` is high. Its response appears exactly 26 cycles later: a
 request sampled at the rising edge that ends cycle 0 has ``rsp_valid`` high
-in cycle 25. The parser leaves at least one cycle in 128 with ``req_valid``
+in cycle 26. The parser leaves at least one cycle in 128 with ``req_valid``
 low, and table commands use those slots.
 
 After ``rst_n`` rises, counting rising edges of ``clk`` as 1, 2, 3 and so on,
@@ -191,7 +191,7 @@ command in flight at a core reset                       aborted, or done if the 
                                                         first; the word is written or not, never
                                                         half written
 request sampled at edges 1 to 3 after rst_n rises       may be dropped
-request sampled at edge 4 after rst_n rises             accepted, with its response 25 cycles on
+request sampled at edge 4 after rst_n rises             accepted, with its response 26 cycles on
 control access sampled at edge 4 after ctl_rst_n rises  served as usual
 error flag against a snapshot with clear                an error in the same cycle as the clear is
                                                         counted after it (the order is fixed: copy,

@@ -6,13 +6,13 @@ pipe. Each request carries a 32-bit source, a 32-bit group, a 10-bit ingress
 interface (iif) and a 16-bit tag. Two compressed multibit tries reduce the
 source and the group to an 8-bit source label and an 8-bit group label. A
 two-way hash table keyed on the label pair gives the (S,G) entry, with one
-dependent overflow probe and a fallback to the group's (*,G) entry. The
+dependent overflow probe and a fallback to the group's (\*,G) entry. The
 response returns the replication-list pointer (RLP), the hit class and the
 action (pass, drop or punt) after the reverse-path-forwarding (RPF) check.
 
 The block is one flat level, ``farad_mle``, in ASAP7 with 19 fakeram macros.
 It accepts one lookup in every ``core_clk`` cycle and answers each one exactly
-25 cycles later. Tables are loaded through a register port on ``ctl_clk``.
+26 cycles later. Tables are loaded through a register port on ``ctl_clk``.
 Ports, registers and the ordering rules seen at them are in the interface
 specification (``doc/interface.rst``).
 
@@ -28,7 +28,7 @@ scan shift                  10 ns on both clocks
 corner for setup            SS, 0.63 V, 100 C; hold also at FF
 uncertainty                 25 ps setup, 10 ps hold
 throughput                  one lookup per core cycle
-latency                     fixed, at most 32 core cycles (25 built)
+latency                     fixed, at most 32 core cycles (26 built)
 outline                     2:1 rectangle, 52% starting utilization
 routing                     signals M1 to M7, grid on M8 and M9
 SLVT share                  at most 32% of cells (base aim under 15%)
@@ -59,7 +59,7 @@ top four bits are not ``1110`` is a miss and reads no bank of either walker.
 G0 is indexed by ``group[27:20]`` and holds the group prefixes of length 4 to
 12. Five levels (G1 to G5) take ``group[19:0]``. In G5 the child bitmap holds
 the prefixes of length 32. The result bank (GR) gives the group label and the
-group's (*,G) entry.
+group's (\*,G) entry.
 
 First-level word (S0, G0), 26 data bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +117,7 @@ Result words (SR, GR), 57 data bits
 bits    field                 meaning
 ======= ===================== ===========================================
 7:0     ``label``             source label (SR) or group label (GR)
-8       ``star_valid``        GR only: the group has a (*,G) entry
+8       ``star_valid``        GR only: the group has a (\*,G) entry
 18:9    ``star_iif``          GR only: its RPF interface
 34:19   ``star_rlp``          GR only: its replication-list pointer
 35      ``star_rpf_punt``     GR only: punt, not drop, when RPF fails
@@ -175,14 +175,14 @@ a double-bit error in any word read     error (3)    punt
 group outside 224/4                     miss (0)     miss action
 no group result                         miss (0)     miss action
 an (S,G) entry wins                     (S,G) (1)    RPF rule
-no (S,G) match, group has (*,G)         (*,G) (2)    RPF rule
-no (S,G) match, no (*,G)                miss (0)     miss action
+no (S,G) match, group has (\*,G)         (\*,G) (2)    RPF rule
+no (S,G) match, no (\*,G)                miss (0)     miss action
 ======================================= ============ ======================
 
 The RPF rule passes (0) when ``req_iif`` equals the winner's interface, and
 otherwise drops (1), or punts (2) where the winner's punt bit is set. With no
 source result there is no source label, the buckets are not read, and the
-(*,G) rule applies. ``rsp_rlp`` is the winner's pointer for both hit classes
+(\*,G) rule applies. ``rsp_rlp`` is the winner's pointer for both hit classes
 and 0 for miss and error. The miss action is a core register, set by command
 and reset to drop.
 
@@ -261,25 +261,32 @@ cycle    source walker                 group walker               probe and resp
 2        S0 read, correct              G0 read, correct
 2k+1     Sk-1 decode, Sk address       Gk-1 decode, Gk address
 2k+2     Sk read, correct              Gk read, correct
-13       S5 decode, S6 address         G5 decode, GR address
-14       S6 read, correct              GR read, correct
-15       S6 decode, SR address         group label held
-16       SR read, correct              group label held
-17                                                                hash, W0 and W1 address
-18                                                                bucket words registered raw
-19                                                                256-bit correction
-20                                                                compares, overflow address
-21                                                                overflow words registered raw
-22                                                                128-bit correction
-23                                                                overflow compares
-24                                                                final select, RPF, response register
-25                                                                response on the pins
+13       S5 decode, S6 address         G5 decode, best match
+                                       registered
+14       S6 read, correct              GR address
+15       S6 decode, best match         GR read, correct
+         registered
+16       SR address                    group label held
+17       SR read, correct              group label held
+18                                                                hash, W0 and W1 address
+19                                                                bucket words registered raw
+20                                                                256-bit correction
+21                                                                compares, overflow address
+22                                                                overflow words registered raw
+23                                                                128-bit correction
+24                                                                overflow compares
+25                                                                final select, RPF, response register
+26                                                                response on the pins
 ======== ============================= ========================== =================================
 
 Every bank is read at exactly one cycle of a lookup's life, so one lookup
-per cycle never meets another at a macro. The latency is 25 cycles. Seven
+per cycle never meets another at a macro. The latency is 26 cycles. Seven
 cycles of the 32-cycle bound were held in reserve for the decode and probe
-stages until RTL freeze.
+stages until RTL freeze. One of them is spent between the last level's
+decode and the result bank address: that decode ranks two popcounts and
+then picks the deepest match, and it missed 840 ps by 142 ps at placement
+while the other levels' decodes came within 40 ps at 806 ps. Six cycles of
+reserve remain.
 
 The read-and-correct stage repeats eight times in series in the source
 walker. Splitting it would add eight cycles and break the bound, so it must

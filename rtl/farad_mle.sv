@@ -110,30 +110,30 @@ module farad_mle #(
   );
 
   // SIDE-BAND DELAY LINE
-  logic        valid_24;
-  logic [9:0]  iif_24;
-  logic [15:0] tag_24;
+  logic        valid_25;
+  logic [9:0]  iif_25;
+  logic [15:0] tag_25;
 
-  mle_delay #(.WIDTH(1), .DEPTH(23)) u_valid_delay (
+  mle_delay #(.WIDTH(1), .DEPTH(24)) u_valid_delay (
     .clk      (clk),
     .rst      (rst),
     .data_in  (valid_1),
-    .data_out (valid_24)
+    .data_out (valid_25)
   );
 
-  mle_delay #(.WIDTH(26), .DEPTH(23)) u_request_delay (
+  mle_delay #(.WIDTH(26), .DEPTH(24)) u_request_delay (
     .clk      (clk),
     .rst      (1'b0),
     .data_in  ({iif_1, tag_1}),
-    .data_out ({iif_24, tag_24})
+    .data_out ({iif_25, tag_25})
   );
 
   // Token flags by cycle
-  logic [24:1][1:0] token_line;
+  logic [25:1][1:0] token_line;
 
   assign token_line[1] = {token_valid_1, token_write_1};
 
-  for (genvar c = 2; c <= 24; c++) begin : token_stage
+  for (genvar c = 2; c <= 25; c++) begin : token_stage
     mle_delay #(.WIDTH(2), .DEPTH(1)) u_token_delay (
       .clk      (clk),
       .rst      (rst),
@@ -142,13 +142,22 @@ module farad_mle #(
     );
   end
 
-  logic [7:0] token_read_step;
+  // Read-back reads by bank, in the cycle after each bank's address cycle
+  logic [7:0] source_read_step;
+  logic [6:0] group_read_step;
 
-  for (genvar i = 0; i < 8; i++) begin : token_read
-    assign token_read_step[i] = token_line[2*i+2][1] & ~token_line[2*i+2][0];
+  for (genvar i = 0; i < 7; i++) begin : token_read
+    assign source_read_step[i] = token_line[2*i+2][1] & ~token_line[2*i+2][0];
   end
 
-  assign token_done = token_line[24][1];
+  for (genvar i = 0; i < 6; i++) begin : group_token_read
+    assign group_read_step[i] = token_line[2*i+2][1] & ~token_line[2*i+2][0];
+  end
+
+  assign source_read_step[7] = token_line[17][1] & ~token_line[17][0];
+  assign group_read_step[6] = token_line[15][1] & ~token_line[15][0];
+
+  assign token_done = token_line[25][1];
 
   // SOURCE WALKER
   logic [7:0]   source_ce;
@@ -377,10 +386,10 @@ module farad_mle #(
     .source_label         (source_result[7:0]),
     .group_found          (group_found),
     .group_label          (group_result[7:0]),
-    .bucket_token_valid   (token_line[17][1]),
-    .bucket_token_write   (token_line[17][0]),
-    .overflow_token_valid (token_line[20][1]),
-    .overflow_token_write (token_line[20][0]),
+    .bucket_token_valid   (token_line[18][1]),
+    .bucket_token_write   (token_line[18][0]),
+    .overflow_token_valid (token_line[21][1]),
+    .overflow_token_write (token_line[21][0]),
     .token_bank           (stage_bank[18:15]),
     .token_addr           (stage_addr),
     .bucket_ce            (bucket_ce),
@@ -438,34 +447,34 @@ module farad_mle #(
 
   assign any_write = (|(source_ce & source_we)) | (|(group_ce & group_we)) | (|(bucket_ce & bucket_we)) | (|(overflow_ce & overflow_we));
 
-  // GROUP RESULT TO CYCLE 24
-  logic        star_found_24;
-  logic [26:0] star_entry_24;
-  logic        walk_sec_24;
-  logic        walk_ded_24;
+  // GROUP RESULT TO CYCLE 25
+  logic        star_found_25;
+  logic [26:0] star_entry_25;
+  logic        walk_sec_25;
+  logic        walk_ded_25;
 
   mle_delay #(.WIDTH(30), .DEPTH(7)) u_result_delay (
     .clk      (clk),
     .rst      (1'b0),
     .data_in  ({group_found & group_result[8], group_result[35:9], source_walk_sec | group_walk_sec, source_walk_ded | group_walk_ded}),
-    .data_out ({star_found_24, star_entry_24, walk_sec_24, walk_ded_24})
+    .data_out ({star_found_25, star_entry_25, walk_sec_25, walk_ded_25})
   );
 
   // RESPONSE
   mle_response u_response (
     .clk            (clk),
     .rst            (rst),
-    .request_valid  (valid_24),
-    .request_iif    (iif_24),
-    .request_tag    (tag_24),
+    .request_valid  (valid_25),
+    .request_iif    (iif_25),
+    .request_tag    (tag_25),
     .bucket_hit     (bucket_hit),
     .bucket_entry   (bucket_entry),
     .overflow_hit   (overflow_hit),
     .overflow_entry (overflow_entry),
-    .star_found     (star_found_24),
-    .star_entry     (star_entry_24),
-    .walk_sec       (walk_sec_24),
-    .walk_ded       (walk_ded_24),
+    .star_found     (star_found_25),
+    .star_entry     (star_entry_25),
+    .walk_sec       (walk_sec_25),
+    .walk_ded       (walk_ded_25),
     .probe_sec      (probe_sec),
     .probe_ded      (probe_ded),
     .miss_action    (miss_action),
@@ -484,9 +493,10 @@ module farad_mle #(
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
-    .token_read_step     (token_read_step),
-    .token_read_bucket   (token_line[18][1] & ~token_line[18][0]),
-    .token_read_overflow (token_line[21][1] & ~token_line[21][0]),
+    .source_read_step    (source_read_step),
+    .group_read_step     (group_read_step),
+    .token_read_bucket   (token_line[19][1] & ~token_line[19][0]),
+    .token_read_overflow (token_line[22][1] & ~token_line[22][0]),
     .token_bank          (stage_bank),
     .source_first_rdata  (source_first_rdata),
     .source_level_rdata  (source_level_rdata),

@@ -4,9 +4,10 @@ module mle_readback (
   input  logic              rst,
   input  logic              scan_en,
 
-  input  logic [7:0]        token_read_step,      // read-back token in cycle 2i+2
-  input  logic              token_read_bucket,    // read-back token in cycle 18
-  input  logic              token_read_overflow,  // read-back token in cycle 21
+  input  logic [7:0]        source_read_step,     // read-back token in the read cycle of S0 to SR
+  input  logic [6:0]        group_read_step,      // read-back token in the read cycle of G0 to GR
+  input  logic              token_read_bucket,    // read-back token in cycle 19
+  input  logic              token_read_overflow,  // read-back token in cycle 22
   input  logic [18:0]       token_bank,
 
   input  logic [31:0]       source_first_rdata,
@@ -30,8 +31,8 @@ module mle_readback (
   assign group_word = {group_level_rdata, 32'b0, group_first_rdata};
 
   // A macro output is taken only in the cycle after the token read it, because it is unknown otherwise.
-  assign source_capture = token_read_step & token_bank[7:0];
-  assign group_capture = token_read_step[6:0] & token_bank[14:8];
+  assign source_capture = source_read_step & token_bank[7:0];
+  assign group_capture = group_read_step & token_bank[14:8];
 
   // NORTH CHAIN
   logic [3:0]       north_valid;

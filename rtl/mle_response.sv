@@ -3,7 +3,7 @@ module mle_response (
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        request_valid,    // cycle 24
+  input  logic        request_valid,    // cycle 25
   input  logic [9:0]  request_iif,
   input  logic [15:0] request_tag,
   input  logic        bucket_hit,

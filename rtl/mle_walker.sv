@@ -27,18 +27,18 @@ module mle_walker #(
   localparam int RESULT_BANK = LEVELS + 1;
 
   // COMMAND TOKEN
-  logic [2*LEVELS+1:0] token_slot;          // bit i is the slot of cycle i+2
-  logic [2*LEVELS+1:0] token_slot_write;
+  logic [2*LEVELS+2:0] token_slot;          // bit i is the slot of cycle i+2
+  logic [2*LEVELS+2:0] token_slot_write;
 
   always_ff @(posedge clk) begin
     if (rst)
       token_slot <= '0;
     else
-      token_slot <= {token_slot[2*LEVELS:0], token_valid};
+      token_slot <= {token_slot[2*LEVELS+1:0], token_valid};
   end
 
   always_ff @(posedge clk) begin
-    token_slot_write <= {token_slot_write[2*LEVELS:0], token_write};
+    token_slot_write <= {token_slot_write[2*LEVELS+1:0], token_write};
   end
 
   // BANK PORTS
@@ -51,10 +51,12 @@ module mle_walker #(
   always_comb begin
     token_here[0] = token_valid;
     token_here_write[0] = token_write;
-    for (int b = 1; b <= RESULT_BANK; b++) begin
+    for (int b = 1; b <= LEVELS; b++) begin
       token_here[b] = token_slot[2*b-1];
       token_here_write[b] = token_slot_write[2*b-1];
     end
+    token_here[RESULT_BANK] = token_slot[2*RESULT_BANK];
+    token_here_write[RESULT_BANK] = token_slot_write[2*RESULT_BANK];
   end
 
   // Token bank and address are static two-cycle paths, so they join at the last mux before the pins.
@@ -255,6 +257,10 @@ module mle_walker #(
 
   // RESULT BANK
   logic        last_update;
+  logic        result_pending;
+  logic [7:0]  result_address;
+  logic        result_pending_sec;
+  logic        result_pending_ded;
   logic        result_read_sec;
   logic        result_read_ded;
   logic [56:0] result_corrected;
@@ -262,18 +268,37 @@ module mle_walker #(
   logic        result_double;
   logic        result_clock;
 
-  // The last level's match bypasses the best register to make the fixed address cycle.
+  // The last level's decode is registered before the result bank address.
+  // It ranks two popcounts and then picks the deepest match, which does not
+  // fit the cycle, so this spends one cycle of the latency reserve.
   assign last_update = node_loaded[LEVELS] & decoded_match[LEVELS];
-  assign lookup_read[RESULT_BANK] = ~node_ded[LEVELS] & (node_best_valid[LEVELS] | last_update);
-  assign lookup_address[RESULT_BANK] = last_update ? decoded_result[LEVELS] : node_best[LEVELS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_pending <= 1'b0;
+      result_pending_sec <= 1'b0;
+      result_pending_ded <= 1'b0;
+    end else begin
+      result_pending <= ~node_ded[LEVELS] & (node_best_valid[LEVELS] | last_update);
+      result_pending_sec <= node_sec[LEVELS];
+      result_pending_ded <= node_ded[LEVELS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_address <= last_update ? decoded_result[LEVELS] : node_best[LEVELS];
+  end
+
+  assign lookup_read[RESULT_BANK] = result_pending;
+  assign lookup_address[RESULT_BANK] = result_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_read_sec <= 1'b0;
       result_read_ded <= 1'b0;
     end else begin
-      result_read_sec <= node_sec[LEVELS];
-      result_read_ded <= node_ded[LEVELS];
+      result_read_sec <= result_pending_sec;
+      result_read_ded <= result_pending_ded;
     end
   end
 
@@ -325,7 +350,7 @@ module mle_walker #(
   assign stage_ded[0] = result_stage_ded;
   assign stage_data[0] = result_stage_data;
 
-  // The group walker holds its result so that both walkers answer in cycle 17.
+  // The group walker holds its result so that both walkers answer in cycle 18.
   for (genvar h = 1; h <= HOLD_CYCLES; h++) begin : hold
     logic        hold_clock;
     logic        valid;
