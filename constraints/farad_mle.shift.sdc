@@ -1,0 +1,13 @@
+# CLOCKS
+set core_period 10000
+set ctl_period 10000
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
+
+# TEST INPUTS
+# Shift mode holds scan_en high to select the scan inputs of every flop.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_mode high, so the reset pins bypass their synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] farad_mle.common.sdc]

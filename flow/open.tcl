@@ -1,0 +1,51 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT_LIST) {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz
+                 SIMPLE_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+foreach macro $::env(MACRO_MASTERS) {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Read the constraints and stop on any object that they name but that does not exist.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set missing [regexp -all -inline -line {^.*WARNING STA-\d+\].*(not found|no valid objects).*$} $messages]
+  if {[llength $missing]} {
+    utl::error FLW 1 "$sdc names objects that do not exist ([llength $missing] warnings)"
+  }
+}
+
+# Stop on any instance whose supply pins are not on VDD and VSS.
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$term getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        incr loose
+        if {$loose <= 10} {
+          puts "unconnected supply: [$inst getName]/[[$term getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$loose} {
+    utl::error FLW 2 "$loose supply pins are not connected"
+  }
+}

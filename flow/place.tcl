@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $build/2_2_pdn.odb
+source [file join [file dirname [info script]] scan_swap.tcl]
+check_supplies
+
+read_constraints $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# REPAIR CELLS
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TAPCELL* FILLER* DECAP*}]
+
+# CONSTRAINT CHECK
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+# Open SI pins wait for the chains that are stitched after placement, so they are not counted as unconstrained endpoints.
+set findings {}
+foreach line [split [utl::teeStringEnd] \n] {
+  if {[regexp {^\s+\S+/SI$|^Warning: There are \d+ unconstrained endpoints\.$|^\s*$} $line]} continue
+  lappend findings $line
+}
+if {[llength $findings]} {
+  utl::error FLW 30 "check_setup is not clean: [lindex $findings 0]"
+}
+
+# GLOBAL PLACEMENT
+buffer_ports -inputs -outputs
+# buffer_ports skips an input held by case analysis, so scan_mode gets its buffer here.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+report_tns
+report_wns
+report_design_area
+write_db $build/3_place.odb
