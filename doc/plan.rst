@@ -82,7 +82,8 @@ bits    field                 meaning
 ======= ===================== ===========================================
 14:0    ``internal``          prefixes of relative length 0 to 3
 30:15   ``child``             children; in S6 and G5 the length-4 prefixes
-38:31   ``child_base``        word address of the first child
+38:31   ``child_base``        word address of the first child; in S6 and
+                              G5 of the first length-4 result
 46:39   ``result_base``       word address of the first result
 56:47   reserved              written as 0, ignored
 ======= ===================== ===========================================
@@ -103,7 +104,9 @@ A node decodes in one cycle:
   Engine for Multi-Gigabit IP Processing, section III.A).
 - Last level: where ``child[key]`` is set, the length-4 prefix matches and
   wins over any internal match. Its result is at
-  ``result_base + popcount(internal) + popcount(child[key-1:0])``.
+  ``child_base + popcount(child[key-1:0])``, so the last level decodes with
+  the same two parallel adds as the others. The table builder places the
+  length-4 results right after the internal ones.
 
 Sums are modulo 256. The table builder never lets a node's children or
 results wrap. The walker keeps the deepest match found. When a node has no

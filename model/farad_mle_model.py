@@ -404,7 +404,7 @@ class Engine:
             if node.child >> chunk & 1:
                 rank = popcount_below(node.child, chunk)
                 if last:
-                    best = (node.result_base + node.internal.bit_count() + rank) & 0xFF
+                    best = (node.child_base + rank) & 0xFF
                 else:
                     pointer = (node.child_base + rank) & 0xFF
 
@@ -706,6 +706,10 @@ def _walker_words(kind, prefixes, key_bits, first_table, level_tables, result_ta
                 node.result_base = allocate_results(len(result_names), f"{TABLE_NAMES[table]} node {address}")
                 for offset, name in enumerate(result_names):
                     result_of[name] = node.result_base + offset
+            # The length-4 results follow the internal ones, and the last
+            # level's child base points at the first of them.
+            if last and full_length:
+                node.child_base = node.result_base + len(internal)
             words[(table, address)] = node.pack()
 
     return words, result_of
@@ -982,11 +986,14 @@ def check_tables(data, entries_per_bucket=ENTRIES_PER_BUCKET, unwritten=()):
                 node = NodeWord.unpack(data[(table, address)])
                 if level == 0 and node.internal & 1:
                     problems.append(f"{TABLE_NAMES[table]}[{address}] sets internal bit 0")
-                result_count = node.internal.bit_count() + (node.child.bit_count() if last else 0)
-                if node.result_base + result_count > BANK_WORDS:
+                result_words = [node.result_base + offset for offset in range(node.internal.bit_count())]
+                if last:
+                    result_words += [node.child_base + offset for offset in range(node.child.bit_count())]
+                if node.internal and node.result_base + node.internal.bit_count() > BANK_WORDS:
                     problems.append(f"{TABLE_NAMES[table]}[{address}] results wrap")
-                for offset in range(result_count):
-                    result = node.result_base + offset
+                if last and node.child and node.child_base + node.child.bit_count() > BANK_WORDS:
+                    problems.append(f"{TABLE_NAMES[table]}[{address}] length-4 results wrap")
+                for result in result_words:
                     results.add(result)
                     if result_owner.setdefault(result, (table, address)) != (table, address):
                         problems.append(f"{TABLE_NAMES[result_table]}[{result}] is shared by two nodes")

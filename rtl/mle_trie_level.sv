@@ -38,7 +38,6 @@ module mle_trie_level #(
   // by side and the key, which is early, only drives the final selects.
   logic [4:0]  child_below [16];
   logic [4:0]  internal_below [15];
-  logic [4:0]  internal_total;
   logic [15:0] key_match;
   logic [4:0]  key_rank [16];
 
@@ -46,42 +45,39 @@ module mle_trie_level #(
     assign internal_below[p] = popcount({1'b0, internal & 15'((1 << p) - 1)});
   end
 
-  assign internal_total = popcount({1'b0, internal});
-
   for (genvar k = 0; k < 16; k++) begin : key_value
     localparam int P1 = 1 + (k >> 3);
     localparam int P2 = 3 + (k >> 2);
     localparam int P3 = 7 + (k >> 1);
-    logic [4:0] internal_rank;
 
     assign child_below[k] = popcount(child & 16'((1 << k) - 1));
+    assign key_match[k] = internal[P3] | internal[P2] | internal[P1] | internal[0];
 
     // longest internal prefix
     always_comb begin
       if (internal[P3])
-        internal_rank = internal_below[P3];
+        key_rank[k] = internal_below[P3];
       else if (internal[P2])
-        internal_rank = internal_below[P2];
+        key_rank[k] = internal_below[P2];
       else if (internal[P1])
-        internal_rank = internal_below[P1];
+        key_rank[k] = internal_below[P1];
       else
-        internal_rank = 5'd0;
-    end
-
-    // In the last level a set child bit is the length-4 prefix and ranks after every internal one.
-    if (LAST) begin : full
-      assign key_match[k] = child[k] | internal[P3] | internal[P2] | internal[P1] | internal[0];
-      assign key_rank[k] = child[k] ? internal_total + child_below[k] : internal_rank;
-    end else begin : partial
-      assign key_match[k] = internal[P3] | internal[P2] | internal[P1] | internal[0];
-      assign key_rank[k] = internal_rank;
+        key_rank[k] = 5'd0;
     end
   end
 
   // KEY SELECT
-  assign child_exists = LAST ? 1'b0 : child[key];
+  logic       full_hit;
+  logic [7:0] internal_ptr;
+
   assign child_addr = child_base + {3'b0, child_below[key]};
-  assign match = key_match[key];
-  assign result_ptr = result_base + {3'b0, key_rank[key]};
+  assign internal_ptr = result_base + {3'b0, key_rank[key]};
+
+  // In the last level a set child bit is the length-4 prefix, which wins, and
+  // the child base holds the address of the first length-4 result.
+  assign full_hit = LAST & child[key];
+  assign child_exists = LAST ? 1'b0 : child[key];
+  assign match = full_hit | key_match[key];
+  assign result_ptr = full_hit ? child_addr : internal_ptr;
 
 endmodule
