@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is one run of the flow at ``ENTRIES_PER_BUCKET`` = 4, with setup
+at SS (0.63 V, 100 C), 5% OCV, 10% on the macros and 25 ps uncertainty.
+Up to placement the parasitics are estimated from placement and the clocks
+are ideal. WNS and TNS are in ps. Hold, overflow and DRC are filled in from
+the clock tree and routing on. Area is standard-cell area without taps, in
+um2. The commit is the one whose RTL and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - period
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - place-0
+     - cf7baac
+     - placement
+     - 840
+     - -267.4
+     - -37,684
+     - n/a
+     - n/a
+     - n/a
+     - 4,809 (30,859 cells)
+   * - place-1
+     - 70316f4
+     - placement
+     - 840
+     - -141.7
+     - -1,730
+     - n/a
+     - n/a
+     - n/a
+     - 5,083 (33,625 cells)
+   * - place-1
+     - 70316f4
+     - placement
+     - 806
+     - -175.7
+     - -26,700
+     - n/a
+     - n/a
+     - n/a
+     - 5,083
+   * - place-2
+     - 160bfee
+     - placement
+     - 840
+     - -114.4
+     - -1,118
+     - n/a
+     - n/a
+     - n/a
+     - 5,080
+   * - place-2
+     - 160bfee
+     - placement
+     - 806
+     - -148.4
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - 5,080
+   * - place-3
+     - 92b6c97
+     - placement
+     - 840
+     - -4.8
+     - -54
+     - n/a
+     - n/a
+     - n/a
+     - 5,072 (33,318 cells)
+   * - place-3
+     - 92b6c97
+     - placement
+     - 806
+     - -38.8
+     - -24,767
+     - n/a
+     - n/a
+     - n/a
+     - 5,072
+
+Records of the runs that decided something:
+
+- ``place-trial.rst``: the trial netlist through placement, the two RTL
+  changes that it called for, and the timing of every walker stage at
+  806 ps.
