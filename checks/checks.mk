@@ -1,0 +1,54 @@
+# Including this file must not change the default goal of the including makefile.
+goal_before_checks := $(.DEFAULT_GOAL)
+
+CHECKS_OUT = build/checks
+CHECK_NETLIST ?= build/flow/6_final.v
+CHECK_ODB ?= build/flow/6_final.odb
+CHECK_FLOORPLAN ?= build/flow/2_1_floorplan.odb
+CHECK_SDC ?= constraints/farad_mle.func.sdc
+CHECK_SPEF ?=
+CHECK_CORNERS ?= SS TT FF
+CHECK_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
+
+.PHONY: checks check-scan check-reset check-slvt check-util check-clock
+
+checks: check-scan check-reset check-slvt check-util check-clock
+
+# SCAN SHIFT
+check-scan:
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/scan_shift.py $(CHECK_NETLIST) $(CHECKS_OUT)/scan
+
+# RESET STATE
+check-reset:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	checks/reset_xstate.sh $(CHECKS_OUT)/reset_rtl || status=1; \
+	checks/reset_xstate.sh $(CHECKS_OUT)/reset_netlist $(CHECK_NETLIST) || status=1; \
+	exit $$status
+
+# CELL MIX AND AREA
+check-slvt:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/slvt_share.txt
+	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/slvt_share.txt $(CHECK_OPENROAD) checks/slvt_share.tcl
+
+check-util:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/utilization.txt
+	CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/utilization.txt \
+	  $(CHECK_OPENROAD) checks/utilization.tcl
+
+# CLOCK ARRIVALS
+check-clock:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/clock_ports_*.txt
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_REPORT=$(CHECKS_OUT)/clock_ports_$$corner.txt $(CHECK_OPENROAD) checks/clock_ports.tcl || status=1; \
+	done; \
+	exit $$status
+
+.DEFAULT_GOAL := $(goal_before_checks)
