@@ -13,6 +13,7 @@ export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PAIR_CHANNEL WAY_CHANNEL
 export MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 export M8_RESISTANCE M9_RESISTANCE
 export FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY REPAIR_MARGIN ROUTING_ADJUSTMENTS FILL_CELLS
 
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc) $(FLOW_SDC)
@@ -23,14 +24,21 @@ FLOORPLAN_SETTINGS = CLOCK_PERIOD FLOW_SDC CORE_UTILIZATION CORE_ASPECT DIE_MARG
   MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 PDN_SETTINGS = M8_RESISTANCE M9_RESISTANCE
 PLACE_SETTINGS = CLOCK_PERIOD FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SCAN_SETTINGS = CLOCK_PERIOD FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS = CLOCK_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+  CTS_ROOT_BUFFER CTS_BUFFERS GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY
+GRT_SETTINGS = CLOCK_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+  SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY REPAIR_MARGIN ROUTING_ADJUSTMENTS FILL_CELLS
+DRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+REPORT_SETTINGS = FLOW_SDC REPORT_CORNERS
 
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -o
 
-.PHONY: all synth floorplan pdn place clean FORCE
+.PHONY: all synth floorplan pdn place scan cts route finish gds handoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: handoff
 
 # STAGE STAMPS
 # A stamp holds the hash of a stage's scripts, inputs, settings and upstream
@@ -56,6 +64,27 @@ $(STAMPS)/place.sha: $(STAMPS)/pdn.sha FORCE
 
 $(STAMPS)/place_report.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,flow/report.tcl flow/check_floorplan.tcl flow/image.py flow/open.tcl $(SDC_FILES) $<,FLOW_SDC)
+
+$(STAMPS)/scan.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,flow/scan_stitch.tcl flow/open.tcl $(SDC_FILES) $<,$(SCAN_SETTINGS))
+
+$(STAMPS)/cts.sha: $(STAMPS)/scan.sha FORCE
+	$(call stamp,flow/cts.tcl flow/open.tcl $(SDC_FILES) $<,$(CTS_SETTINGS))
+
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+	$(call stamp,flow/grt.tcl flow/open.tcl $(SDC_FILES) $<,$(GRT_SETTINGS))
+
+$(STAMPS)/drt.sha: $(STAMPS)/grt.sha FORCE
+	$(call stamp,flow/drt.tcl flow/open.tcl $<,$(DRT_SETTINGS))
+
+$(STAMPS)/finish.sha: $(STAMPS)/drt.sha FORCE
+	$(call stamp,flow/finish.tcl flow/open.tcl $<,)
+
+$(STAMPS)/gds.sha: $(STAMPS)/finish.sha FORCE
+	$(call stamp,flow/gds.py $<,VT_LIST MACRO_MASTERS)
+
+$(STAMPS)/handoff.sha: $(STAMPS)/finish.sha FORCE
+	$(call stamp,flow/handoff.tcl flow/open.tcl $(SDC_FILES) $<,FLOW_SDC CLOCK_PERIOD REPORT_CORNERS)
 
 FORCE:
 
@@ -90,6 +119,75 @@ $(REPORTS)/3_place.check: $(STAMPS)/place_report.sha | $(BUILD_DIR)/3_place.odb
 	DEF_FILE=$(BUILD_DIR)/3_place.def IMAGE_FILE=$(REPORTS)/3_place.png klayout -zz -r flow/image.py
 	cp $(REPORTS)/3_place_check.txt $@
 
+# STAGE REPORTS
+# Every stage from the clock tree on is timed at both periods, and its short
+# summary collects the figures of both runs with the stage's own counts.
+define stage_report
+$(STAMPS)/$(1)_report.sha: $(STAMPS)/$(2).sha FORCE
+	$$(call stamp,flow/report.tcl flow/open.tcl $(SDC_FILES) $$<,$(REPORT_SETTINGS))
+
+$(REPORTS)/$(1).txt: $(STAMPS)/$(1)_report.sha | $(BUILD_DIR)/$(1).odb
+	STAGE=$(1) PERIOD=840 CORNERS="$(REPORT_CORNERS)" $(OPENROAD) -log $(LOGS)/$(1)_report_840.log flow/report.tcl >/dev/null
+	STAGE=$(1) PERIOD=806 CORNERS="$(REPORT_CORNERS)" $(OPENROAD) -log $(LOGS)/$(1)_report_806.log flow/report.tcl >/dev/null
+	cat $(REPORTS)/$(1)_summary_840.txt $(REPORTS)/$(1)_summary_806.txt > $$@
+endef
+$(eval $(call stage_report,4_cts,cts))
+$(eval $(call stage_report,5_1_grt,grt))
+$(eval $(call stage_report,5_route,drt))
+$(eval $(call stage_report,6_final,finish))
+
+# SCAN
+scan: $(BUILD_DIR)/4_1_scan.odb
+
+$(BUILD_DIR)/4_1_scan.odb: $(STAMPS)/scan.sha | $(BUILD_DIR)/3_place.odb
+	$(TIMED) $(LOGS)/4_1_scan.time $(OPENROAD) -log $(LOGS)/4_1_scan.log flow/scan_stitch.tcl >/dev/null
+
+# CLOCK TREE
+cts: $(BUILD_DIR)/4_cts.odb $(REPORTS)/4_cts.txt
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha | $(BUILD_DIR)/4_1_scan.odb
+	CORNERS="$(STAGE_CORNERS)" $(TIMED) $(LOGS)/4_cts.time $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl >/dev/null
+
+# ROUTING
+route: $(BUILD_DIR)/5_route.odb $(REPORTS)/5_1_grt.txt $(REPORTS)/5_route.txt
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sha | $(BUILD_DIR)/4_cts.odb
+	CORNERS="$(STAGE_CORNERS)" $(TIMED) $(LOGS)/5_1_grt.time $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/grt.tcl >/dev/null
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/drt.sha | $(BUILD_DIR)/5_1_grt.odb
+	@mkdir -p $(BUILD_DIR)/scratch
+	$(TIMED) $(LOGS)/5_route.time $(OPENROAD) -log $(LOGS)/5_route.log flow/drt.tcl >/dev/null
+
+# FINISH
+finish: $(BUILD_DIR)/6_final.odb $(REPORTS)/6_final.txt
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha | $(BUILD_DIR)/5_route.odb
+	$(TIMED) $(LOGS)/6_final.time $(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl >/dev/null
+	DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=$(REPORTS)/6_final.png IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
+	  klayout -zz -r flow/image.py
+
+# GDS
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
+	$(TIMED) $(LOGS)/6_gds.time klayout -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session that holds its corner alone,
+# because with several corners loaded the fast view takes the slow
+# clock-to-output.
+HANDOFF = $(BUILD_DIR)/handoff
+handoff: place cts route finish $(HANDOFF)/farad_mle.lef $(BUILD_DIR)/6_final.gds
+
+$(HANDOFF)/farad_mle.lef: $(STAMPS)/handoff.sha | $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	$(foreach corner,$(REPORT_CORNERS),CORNERS=$(corner) $(OPENROAD) -log $(LOGS)/handoff_$(corner).log flow/handoff.tcl >/dev/null &&) true
+	cp $(BUILD_DIR)/6_final.v $(HANDOFF)/farad_mle.v
+
+# SIGN-OFF
+signoff: handoff
+	signoff run signoff/farad_mle.toml -j $(THREADS)
+
 clean:
-	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/abc.constr \
-	  $(STAMPS) $(LOGS) $(REPORTS)
+	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds \
+	  $(BUILD_DIR)/abc.constr $(HANDOFF) $(STAMPS) $(LOGS) $(REPORTS)

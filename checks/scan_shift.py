@@ -16,6 +16,7 @@ SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w+_ASAP7_75t_\w+$")
+AND_GATE = re.compile(r"^AND2\w+_ASAP7_75t_\w+$")
 FLAVOUR = re.compile(r"\b(\w+)_ASAP7_75t_(L|SL)\b")
 PHYSICAL = re.compile(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\s*$", flags=re.M)
 
@@ -119,7 +120,8 @@ class Netlist:
                 return None
         return None
 
-    # Scan inputs and scan outputs that a net reaches through buffers and inverters
+    # Scan inputs and scan outputs that a net reaches through buffers, inverters
+    # and the AND gates that hold scan_out at 0 while scan_en is low
     def reach(self, net, inversions=0, seen=None):
         seen = set() if seen is None else seen
         if net in seen:
@@ -134,6 +136,11 @@ class Netlist:
                 output = self.pin(instance, "Y")
                 if output is not None:
                     found += self.reach(output, inversions + bool(INVERTER.match(cell)), seen)
+            elif AND_GATE.match(cell) and pin in ("A", "B"):
+                other = self.pin(instance, "B" if pin == "A" else "A")
+                output = self.pin(instance, "Y")
+                if other is not None and output is not None and self.clock_port(other) == "scan_en":
+                    found += self.reach(output, inversions, seen)
         return found
 
 

@@ -7,5 +7,6 @@ create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
 # TEST INPUTS
 # Functional mode holds scan_mode low, so the reset synchronizers stay in the reset path.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] farad_mle.common.sdc]

@@ -36,7 +36,7 @@ port               dir   width  clock      meaning
 ``scan_en``        in    1                 scan shift enable
 ``scan_mode``      in    1                 test mode, bypasses the reset synchronizers
 ``scan_in``        in    16                chain inputs (15 core, bit 15 control)
-``scan_out``       out   16                chain outputs
+``scan_out``       out   16                chain outputs, 0 while ``scan_en`` is low
 ================== ===== ====== ========== =========================================
 
 Every output is driven by a register. ``rsp_tag``, ``rsp_rlp``,

@@ -22,7 +22,7 @@ TIELO_CELL = TIELOx1_ASAP7_75t_L L
 BUFFER_CELL = BUFx2_ASAP7_75t_L A Y
 
 # FLOORPLAN
-FLOW_SDC ?= constraints/farad_mle.func.sdc
+FLOW_SDC ?= constraints/farad_mle.flow.sdc
 CORE_UTILIZATION ?= 52
 CORE_ASPECT = 2
 
@@ -59,3 +59,45 @@ SCAN_ENABLE = scan_en
 SYNC_PATTERN = *sync_stage*
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# From the tree on, one session times setup at SS and hold at FF, so that hold
+# repair sees the fast corner. Reports add TT.
+STAGE_CORNERS = SS FF
+REPORT_CORNERS = SS FF TT
+MIN_CLOCK_LAYER = M4
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# A clock gate's branch or a macro is moved when its sinks land more than
+# 20 ps from the free-running flops at SS. One buffer step is 25 to 40 ps.
+GATE_TOLERANCE = 20
+BALANCE_ROUNDS = 6
+CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+
+# Setup is repaired 10 ps past zero, since extraction after detailed routing
+# came out 3 ps worse than the global route's estimate.
+SETUP_MARGIN = 10
+
+# Hold is repaired 10 ps past zero, because hold inside a block can read 4 to
+# 6 ps worse when the chip is timed flat, and extraction moves it a few more.
+HOLD_MARGIN = 10
+
+# Registers behind the core clock's input ports are repaired against 50 ps of
+# hold uncertainty, the 10 ps of the constraints and 40 ps by which sign-off's
+# choice of the mean register moved the port budgets.
+PORT_HOLD_UNCERTAINTY = 50
+
+# ROUTING
+# Repair leaves a fifth of the slew and capacitance limits spare at global
+# route, since extraction after detailed routing put 10 pins 10% over.
+REPAIR_MARGIN = 20
+
+# These are the platform's own reductions of every routing layer's capacity.
+ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# FILL
+# Every flavour gets its own fill, since a gap next to an RVT cell takes RVT fill.
+FILL_CELLS = $(foreach vt,$(VT_LIST),$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))

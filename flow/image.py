@@ -13,8 +13,9 @@ view = pya.LayoutView()
 view.load_layout(os.environ["DEF_FILE"], options, True)
 view.max_hier()
 
-# Outlines and blockages only, since pins and the grid would hide the cells.
-shown = {"OUTLINE", "PLACEMENT_BLK"}
+# Outlines and blockages, since pins and the grid would hide the cells. A routed
+# view adds the signal layers named in IMAGE_LAYERS.
+shown = {"OUTLINE", "PLACEMENT_BLK"} | set(os.environ.get("IMAGE_LAYERS", "").split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current().dup()

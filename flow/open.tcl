@@ -4,17 +4,34 @@ set reports $build/reports
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
+# Up to placement only SS is read. The later stages name their corners in
+# CORNERS, and the macros' single view then serves every corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(VT_LIST) {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz
-                 SIMPLE_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+                   OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+                   SEQ_${vt}VT_${corner}_nldm_220123.lib} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+  }
+  foreach macro $::env(MACRO_MASTERS) {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
   }
 }
 foreach macro $::env(MACRO_MASTERS) {
   read_lef $platform/lef/$macro.lef
-  read_liberty $platform/lib/NLDM/$macro.lib
 }
 
 # Read the constraints and stop on any object that they name but that does not exist.

@@ -1,0 +1,242 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $build/4_1_scan.odb
+read_constraints $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TAPCELL* FILLER* DECAP*}]
+
+# The platform prices clock wires at 51 ohm/um, against 19 on M5 where the
+# tree runs, and the stock figure makes the tree builder add levels.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, clocked well ahead of
+# the flops, so their clock pins come off here and go back on after the tree.
+# Each macro is noted with the clock gate of the flops that take its read data.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set votes {}
+  foreach path_end [find_timing_paths -from [get_pins [$inst getName]/clk] -path_delay max \
+                      -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+    set capture [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
+    set clock_pin [$capture findITerm CLK]
+    set gate ""
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      foreach pin [[$clock_pin getNet] getITerms] {
+        if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+          set gate [[$pin getInst] getName]
+        }
+      }
+    }
+    dict incr votes $gate
+  }
+  set gate [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  lappend macros $inst $gate
+  [$inst findITerm clk] disconnect
+}
+
+# CLOCK TREES
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets
+
+# CLOCK ROOT
+# The root buffer beside the pin goes in after the tree, because the tree
+# builder skips a net that already has a buffer. Without it the port's driver
+# took 100 ps at SS over the wire to the tree's roots.
+set clock_box [[$block findBTerm clk] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net clk -buffer_name clk_root_buffer -net_name clk_root \
+  -location [list [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}] \
+                  [expr {[[$block getCoreArea] yMax] / double($dbu) - 1.0}]]
+
+# MACRO CLOCK BUFFERS
+# A macro gets its own buffer on its gate's clock input, so that the read
+# path shares most of its clock branch with the capturing flops. A macro
+# without a gate hangs beside a leaf that reaches clk through buffers alone.
+proc free_running {net} {
+  while {$net ne "NULL"} {
+    foreach term [$net getBTerms] {
+      return [expr {[$term getName] eq "clk"}]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  foreach pin [$output getITerms] {
+    if {[[$pin getMTerm] getName] eq "CLK" && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      if {[free_running [[$inst findITerm A] getNet]]} {
+        lappend leaves $inst
+      }
+      break
+    }
+  }
+}
+foreach {macro gate} $macros {
+  set pin [$macro findITerm clk]
+  set rect [$pin getBBox]
+  set pin_x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+  set pin_y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+  if {$gate ne ""} {
+    set parent [[[$block findInst $gate] findITerm CLK] getNet]
+    set source "the clock input of $gate"
+  } else {
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set parent [[$best findITerm A] getNet]
+    set source "the input of [$best getName]"
+  }
+  $pin connect $parent
+  set outside [expr {$pin_x < ([[$macro getBBox] xMin] + [[$macro getBBox] xMax]) / 2 ? -3.0 : 3.0}]
+  set name [string map {. _} [$macro getName]]
+  insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -net [$parent getName] \
+    -load_pins [get_pins [$macro getName]/clk] \
+    -location [list [expr {double($pin_x) / $dbu + $outside}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  utl::info FLW 60 "[$macro getName] hangs on $source"
+}
+
+# BRANCH BALANCE
+# The tree builder left gated branches up to 70 ps off the free-running flops
+# at SS. A late gate or macro buffer moves one level up the tree and an early
+# one gets a delay buffer, round by round. Delay buffers go in before the moves,
+# since insert_buffer fails on parasitics left stale by a moved pin.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      lappend sinks [sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"]
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+detailed_placement
+estimate_parasitics -placement
+set root [lindex [[[$block findBTerm clk] getNet] getITerms] 0]
+set free [clock_sinks [[[$root getInst] findITerm Y] getNet]]
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set branches $inst [list CLK [clock_sinks [[$inst findITerm GCLK] getNet]]]
+  }
+}
+foreach {macro gate} $macros {
+  foreach pin [[[$macro findITerm clk] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      dict set branches [$pin getInst] [list A [list [sta::find_pin "[$macro getName]/clk"]]]
+    }
+  }
+}
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+  set target [mean_arrival $free]
+  set early {}
+  set late {}
+  dict for {driver branch} $branches {
+    set offset [expr {[mean_arrival [lindex $branch 1]] - $target}]
+    if {$offset > $::env(GATE_TOLERANCE)} {
+      lappend late $driver
+    } elseif {$offset < -$::env(GATE_TOLERANCE)} {
+      lappend early $driver
+    }
+  }
+  foreach driver $early {
+    set input [lindex [dict get $branches $driver] 0]
+    lassign [$driver getLocation] x y
+    set name [string map {. _ \\ {} [ _ ] _} [$driver getName]]
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [[[$driver findITerm $input] getNet] getName] \
+      -load_pins [sta::find_pin "[string map {\\ {}} [$driver getName]]/$input"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_delay_$round -net_name ${name}_clock_$round
+  }
+  foreach driver $late {
+    set clock_pin [$driver findITerm [lindex [dict get $branches $driver] 0]]
+    foreach pin [[$clock_pin getNet] getITerms] {
+      if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        $clock_pin disconnect
+        $clock_pin connect [[[$pin getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  utl::info FLW 61 [format "round %d: free flops at %.1f ps, %d branches delayed, %d moved up" \
+    $round $target [llength $early] [llength $late]]
+  if {![llength $early] && ![llength $late]} break
+  estimate_parasitics -placement
+}
+
+# TIMING REPAIR
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again once the tree exists.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+detailed_placement
+estimate_parasitics -placement
+# Setup repair skips scan_en into the control domain, whose bound cannot be
+# met (about 40 ps remain for the scan_en tree at SS), because repair_timing
+# stalls on those endpoints. The reports still time them.
+set_false_path -setup -from [get_ports $::env(SCAN_ENABLE)] -to [get_clocks ctl_clk]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Sign-off times each corner alone and counts port budgets from the register
+# nearest that corner's mean, which came out 40 ps apart from the one that a
+# session of several corners picks. The registers behind the core clock's
+# input ports get that much more hold uncertainty for the repair.
+set port_clock_pins {}
+foreach path_end [find_timing_paths -from [get_ports {req_* scan_in*}] -path_delay min \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
+  if {$pin ne ""} {
+    dict set port_clock_pins [get_full_name $pin] 1
+  }
+}
+set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins [dict keys $port_clock_pins]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORT
+estimate_parasitics -placement
+report_clock_latency
+report_tns
+report_wns
+report_design_area
+write_db $build/4_cts.odb
