@@ -35,7 +35,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +phase_ps=1237",
+      "+test=updates +phase_ps=1650",
+      "+test=ordering +phase_ps=2063",
+      "+test=ecc +phase_ps=2476",
+      "+test=probe +phase_ps=2889",
+      "+test=rpf +phase_ps=3302",
+      "+test=core_reset +phase_ps=3715",
+      "+test=core_reset_phases +phase_ps=4128",
+      "+test=control_reset_phases +phase_ps=4541",
+      "+test=register_map +phase_ps=617"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/farad_mle_model.py",
