@@ -35,7 +35,7 @@ REPORT_SETTINGS = FLOW_SDC REPORT_CORNERS
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -o
 
-.PHONY: all synth floorplan pdn place scan cts route finish gds handoff signoff clean FORCE
+.PHONY: all synth floorplan pdn place scan cts route finish gds handoff signoff clean FORCE ci
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -185,8 +185,23 @@ $(HANDOFF)/farad_mle.lef: $(STAMPS)/handoff.sha | $(BUILD_DIR)/6_final.odb
 	cp $(BUILD_DIR)/6_final.v $(HANDOFF)/farad_mle.v
 
 # SIGN-OFF
+# The full run and the project's own checks both run, and either can fail the target.
 signoff: handoff
-	signoff run signoff/farad_mle.toml -j $(THREADS)
+	status=0; \
+	signoff run signoff/farad_mle.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+include checks/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The function group and the early run on the placed database. Placement
+# runs the floorplan check, and stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or a loose supply.
+ci: place
+	signoff run signoff/farad_mle.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/farad_mle.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds \

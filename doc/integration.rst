@@ -9,19 +9,22 @@ registers and the ordering rules are in the interface specification.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``:
+``make handoff`` writes the views into ``build/flow/handoff/``:
 
 =================== ==========================================================
 view                content
 =================== ==========================================================
-LEF                 abstract of the routed block, pins and obstructions
-Liberty             one timing model each for SS, TT and FF, written in
+``farad_mle.lef``   abstract of the routed block, pins and obstructions
+``farad_mle_*.lib`` one timing model each for SS, TT and FF, written in
                     separate sessions so that the fast view keeps fast delays
-netlist             the final Verilog netlist with scan inserted
-SPEF                extracted parasitics of the routed block, per corner
-SDC                 the functional and shift constraints as signed off
-GDS                 the streamed layout, cells kept as instances
+``farad_mle.v``     the final Verilog netlist with scan inserted
+``farad_mle.spef``  extracted parasitics of the routed block (ASAP7 has one
+                    set of extraction rules for every corner)
+``farad_mle.sdc``   the constraints as the flow read them
 =================== ==========================================================
+
+The GDS is ``build/flow/6_final.gds``, streamed with the platform's layer
+map, with the cells kept as instances.
 
 Clocks and resets
 -----------------

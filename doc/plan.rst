@@ -411,3 +411,19 @@ synthesized standard cells. Macro area is 18,226 um2 (2 x 8.36 x 42,
 Signals use M1 to M7 and the grid owns M8 and M9. The grid has M1 and M2
 rails, M5 and M6 straps joined to the macros' M4 supply pins, and an M8 and
 M9 mesh.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 92b6c97. The last changes before it came from
+placed timing: the node decode with ranks formed for every key value, one
+reserve cycle ahead of the result bank address, and the last level's child
+base as the address of its length-4 results (``runs/place-trial.rst``).
+From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI.
+
+At 52% starting utilization the synthesized netlist of the frozen RTL
+(29,831 cells, 4,304 um2 of standard cells with 18,226 um2 of macros) gives
+a core of 292.84 x 147.96 um (43,329 um2) and a die of 297.16 x 152.28 um
+(45,252 um2), with a 2.16 um margin. The die area is the outline goal from
+freeze on.

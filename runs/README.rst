@@ -91,9 +91,20 @@ um2. The commit is the one whose RTL and scripts the run used.
      - n/a
      - n/a
      - 5,072
+   * - route-1
+     - 92b6c97
+     - GDS, sign-off
+     - 840
+     - -253.1 (-5.5 without scan_en)
+     - -77,951
+     - -16.4
+     - 0
+     - 0
+     - 5,604 (38,617 cells)
 
 Records of the runs that decided something:
 
 - ``place-trial.rst``: the trial netlist through placement, the two RTL
   changes that it called for, and the timing of every walker stage at
   806 ps.
+- ``route-pass1.rst``: the first pass to GDS and its full sign-off run.
