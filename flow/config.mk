@@ -84,8 +84,8 @@ SETUP_MARGIN = 10
 # 6 ps worse when the chip is timed flat, and extraction moves it a few more.
 HOLD_MARGIN = 10
 
-# Registers behind the core clock's input ports are repaired against 50 ps of
-# hold uncertainty, the 10 ps of the constraints and 40 ps by which sign-off's
+# The first flops of the scan chains are repaired against 50 ps of hold
+# uncertainty, the 10 ps of the constraints and 40 ps by which sign-off's
 # choice of the mean register moved the port budgets.
 PORT_HOLD_UNCERTAINTY = 50
 

@@ -40,16 +40,14 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-# Setup repair skips scan_en into the control domain, as in the clock tree
-# stage, since repair_timing stalls on a bound that cannot be met.
-set_false_path -setup -from [get_ports $::env(SCAN_ENABLE)] -to [get_clocks ctl_clk]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Sign-off times each corner alone and counts port budgets from the register
 # nearest that corner's mean, which came out 40 ps apart from the one that a
-# session of several corners picks. The registers behind the core clock's
-# input ports get that much more hold uncertainty for the repair.
+# session of several corners picks. The first flops of the scan chains get
+# that much more hold uncertainty for the repair. The request registers are
+# left out, since req_valid also reaches a flop whose setup has no 40 ps spare.
 set port_clock_pins {}
-foreach path_end [find_timing_paths -from [get_ports {req_* scan_in*}] -path_delay min \
+foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
                     -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
   if {$pin ne ""} {
