@@ -6,7 +6,7 @@ CHECK_NETLIST ?= build/flow/6_final.v
 CHECK_ODB ?= build/flow/6_final.odb
 CHECK_FLOORPLAN ?= build/flow/2_1_floorplan.odb
 CHECK_SDC ?= constraints/farad_mle.func.sdc
-CHECK_SPEF ?=
+CHECK_SPEF ?= build/flow/handoff/farad_mle.spef
 CHECK_CORNERS ?= SS TT FF
 CHECK_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
 

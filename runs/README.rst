@@ -6,7 +6,8 @@ at SS (0.63 V, 100 C), 5% OCV, 10% on the macros and 25 ps uncertainty.
 Up to placement the parasitics are estimated from placement and the clocks
 are ideal. WNS and TNS are in ps. Hold, overflow and DRC are filled in from
 the clock tree and routing on. Area is standard-cell area without taps, in
-um2. The commit is the one whose RTL and scripts the run used.
+um2. The commit is the one whose RTL the run used; the records name the
+scripts.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,26 @@ um2. The commit is the one whose RTL and scripts the run used.
      - 0
      - 0
      - 5,604 (38,617 cells)
+   * - route-2
+     - 92b6c97
+     - GDS, sign-off
+     - 840
+     - +2.7
+     - 0
+     - -4.2
+     - 0
+     - 0
+     - 5,671 (39,466 cells)
+   * - route-2
+     - 92b6c97
+     - GDS
+     - 806
+     - -31.3
+     - -5,996
+     - -4.2
+     - 0
+     - 0
+     - 5,671
 
 Records of the runs that decided something:
 
@@ -108,3 +129,4 @@ Records of the runs that decided something:
   changes that it called for, and the timing of every walker stage at
   806 ps.
 - ``route-pass1.rst``: the first pass to GDS and its full sign-off run.
+- ``route-pass2.rst``: the second pass, with setup met at 840 ps.
