@@ -121,6 +121,12 @@ foreach {macro gate} $macros {
   utl::info FLW 60 "[$macro getName] hangs on $source"
 }
 
+# LONG CLOCK WIRES
+# Some leaf buffers sat 60 um from their flops, and the clock pins then saw
+# 118 ps of slew at TT against 60 allowed, so long clock wires get buffers
+# before the branches are balanced.
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+
 # BRANCH BALANCE
 # The tree builder left gated branches up to 70 ps off the free-running flops
 # at SS. A late gate or macro buffer moves one level up the tree and an early
@@ -223,6 +229,9 @@ foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
   }
 }
 set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins [dict keys $port_clock_pins]]
+# The macros' 50 ps hold checks came out up to 14 ps worse after extraction
+# than at global route, so the macro clock pins get more uncertainty too.
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins -of_objects [get_cells -filter "is_memory"] -filter "name == clk"]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring

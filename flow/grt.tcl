@@ -34,6 +34,9 @@ if {$overflow} {
 
 # REPAIR
 estimate_parasitics -global_routing
+# Nets of over a hundred loads met the slew limit on the router's estimate and
+# missed it by 10% once extracted, so repair also splits them by fanout.
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -55,6 +58,9 @@ foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
   }
 }
 set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins [dict keys $port_clock_pins]]
+# The macros' 50 ps hold checks came out up to 14 ps worse after extraction
+# than at global route, so the macro clock pins get more uncertainty too.
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins -of_objects [get_cells -filter "is_memory"] -filter "name == clk"]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

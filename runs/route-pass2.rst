@@ -19,7 +19,7 @@ setup WNS at SS, 840 ps (sign-off)      -254.9 ps    +2.7 ps
 setup WNS at SS, 806 ps (flow report)   -273.5 ps    -31.3 ps
 hold WNS at FF (sign-off)               -16.9 ps     -4.2 ps
 hold endpoints missing at FF            11           4
-data slew misses at SS / FF             10 / 0      78 / 109
+data slew misses at SS / FF             10 / 0       78 / 109
 clock-pin slew at TT (limit 60 ps)      passed       117.7 ps
 detailed route violations               0            0
 placed cells                            38,617       39,466
