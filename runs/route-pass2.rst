@@ -51,3 +51,11 @@ Still open
 
 Each of these is a change to the flow's repair steps or to the tests, not
 to the RTL, and a scripted ECO on the routed database is the next step.
+The flow changes of commit cf85b63 aim at the first three and have not
+been run through routing.
+
+The last full sign-off run on this database, at commit 26b701b with
+``--record``, gave SIGNOFF OPEN: 24 checks passed and the four above are
+on the pending list. An earlier run with a later draft of the testbench
+failed gate simulation in the register-map run (the bench drove 128 valid
+slots in a row on both netlists), so that draft was set aside.
