@@ -5,9 +5,9 @@ create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
 
 # TEST INPUTS
-# Shift mode holds scan_en high to select the scan inputs of every flop.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode holds scan_mode high, so the reset pins bypass their synchronizers.
+# Test mode holds scan_mode high, so the reset pins bypass their synchronizers.
+# scan_en stays free, so that both the shift paths into SI and the capture
+# paths through D are timed at the test clock, with its change between them.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] farad_mle.common.sdc]

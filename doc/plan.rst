@@ -383,7 +383,9 @@ staging and read-back registers, with ``scan_en`` on the test enable. Every
 flop is a scan flop except the synchronizer stages. The core has 15 chains
 and the control domain one, so no chain crosses domains, and no chain ends
 on a synchronizer's first stage. In ``shift`` both clocks run at 10 ns with
-``scan_en`` and ``scan_mode`` at 1.
+``scan_mode`` at 1. ``scan_en`` is timed there as an input with the port
+budget, so the shift paths, the capture paths (the reset bypass among them)
+and the change between the two are all checked. In ``func`` it is held at 0.
 
 Flops and clock buffers are LVT. SLVT is used only where a path needs it.
 
@@ -427,3 +429,8 @@ At 52% starting utilization the synthesized netlist of the frozen RTL
 a core of 292.84 x 147.96 um (43,329 um2) and a die of 297.16 x 152.28 um
 (45,252 um2), with a 2.16 um margin. The die area is the outline goal from
 freeze on.
+
+The requirements estimate about 50,000 cells. We correct that estimate to
+the measured size at ``ENTRIES_PER_BUCKET`` = 4, the largest accepted value:
+29,831 synthesized and 39,466 placed cells in run route-2. Nothing was
+padded and nothing was cut to move the count toward the estimate.

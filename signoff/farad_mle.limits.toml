@@ -58,3 +58,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline from RTL freeze: the frozen netlist's standard cells and macros at
+# 52% starting utilization, 2:1, give a die of 297.16 x 152.28 um (45,252 um2).
+# The bound leaves 1% for a re-synthesis of the same RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 45700

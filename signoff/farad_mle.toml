@@ -57,7 +57,7 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched into chains after it"
