@@ -13,7 +13,8 @@ export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PAIR_CHANNEL WAY_CHANNEL
 export MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 export M8_RESISTANCE M9_RESISTANCE
 export FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MAX_WIRE GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY MACRO_HOLD_UNCERTAINTY REPAIR_MARGIN REPAIR_MAX_FANOUT ROUTING_ADJUSTMENTS FILL_CELLS
+export MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MAX_WIRE CTS_LEAF_BUFFER GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY REPAIR_MARGIN REPAIR_MAX_FANOUT ROUTING_ADJUSTMENTS FILL_CELLS
+export POST_ROUTE_ROUNDS POST_REPAIR_MARGIN
 
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc) $(FLOW_SDC)
@@ -23,19 +24,21 @@ SYNTH_SETTINGS = ENTRIES_PER_BUCKET CLOCK_PERIOD VT_LIST DONT_USE_CELLS ABC_DRIV
 FLOORPLAN_SETTINGS = CLOCK_PERIOD FLOW_SDC CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PAIR_CHANNEL WAY_CHANNEL \
   MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 PDN_SETTINGS = M8_RESISTANCE M9_RESISTANCE
-PLACE_SETTINGS = CLOCK_PERIOD FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS = CLOCK_PERIOD FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_MAX_FANOUT
 SCAN_SETTINGS = CLOCK_PERIOD FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CTS_SETTINGS = CLOCK_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-  CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MAX_WIRE GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY MACRO_HOLD_UNCERTAINTY
+  CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MAX_WIRE CTS_LEAF_BUFFER GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY
 GRT_SETTINGS = CLOCK_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-  SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY MACRO_HOLD_UNCERTAINTY REPAIR_MARGIN REPAIR_MAX_FANOUT ROUTING_ADJUSTMENTS FILL_CELLS
+  SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY REPAIR_MARGIN REPAIR_MAX_FANOUT ROUTING_ADJUSTMENTS FILL_CELLS
 DRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+POST_SETTINGS = CLOCK_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+  SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY REPAIR_MAX_FANOUT POST_ROUTE_ROUNDS POST_REPAIR_MARGIN FILL_CELLS
 REPORT_SETTINGS = FLOW_SDC REPORT_CORNERS
 
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -o
 
-.PHONY: all synth floorplan pdn place scan cts route finish gds handoff signoff clean FORCE ci
+.PHONY: all synth floorplan pdn place scan cts route post finish gds handoff signoff clean FORCE ci
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -77,7 +80,10 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 $(STAMPS)/drt.sha: $(STAMPS)/grt.sha FORCE
 	$(call stamp,flow/drt.tcl flow/open.tcl $<,$(DRT_SETTINGS))
 
-$(STAMPS)/finish.sha: $(STAMPS)/drt.sha FORCE
+$(STAMPS)/post.sha: $(STAMPS)/drt.sha FORCE
+	$(call stamp,flow/extract.tcl flow/post_route.tcl flow/open.tcl $(SDC_FILES) $<,$(POST_SETTINGS))
+
+$(STAMPS)/finish.sha: $(STAMPS)/post.sha FORCE
 	$(call stamp,flow/finish.tcl flow/open.tcl $<,)
 
 $(STAMPS)/gds.sha: $(STAMPS)/finish.sha FORCE
@@ -134,6 +140,7 @@ endef
 $(eval $(call stage_report,4_cts,cts))
 $(eval $(call stage_report,5_1_grt,grt))
 $(eval $(call stage_report,5_route,drt))
+$(eval $(call stage_report,5_2_post,post))
 $(eval $(call stage_report,6_final,finish))
 
 # SCAN
@@ -158,10 +165,30 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/drt.sha | $(BUILD_DIR)/5_1_grt.odb
 	@mkdir -p $(BUILD_DIR)/scratch
 	$(TIMED) $(LOGS)/5_route.time $(OPENROAD) -log $(LOGS)/5_route.log flow/drt.tcl >/dev/null
 
+# REPAIR AFTER ROUTING
+# Each round extracts the routed block, repairs slew, setup and hold on those
+# parasitics and routes the changed nets again. The rounds end when the
+# extracted figures are clean, or after POST_ROUTE_ROUNDS repairs.
+post: $(BUILD_DIR)/5_2_post.odb $(REPORTS)/5_2_post.txt
+
+$(BUILD_DIR)/5_2_post.odb: $(STAMPS)/post.sha | $(BUILD_DIR)/5_route.odb
+	@mkdir -p $(BUILD_DIR)/scratch
+	rm -f $(BUILD_DIR)/scratch/5_2_post_done $(BUILD_DIR)/5_2_post_*.odb $(REPORTS)/5_2_post_rounds.txt
+	input=$(BUILD_DIR)/5_route.odb; round=1; \
+	while true; do \
+	  POST_INPUT=$$input POST_SPEF=$(BUILD_DIR)/scratch/5_2_post.spef \
+	    $(OPENROAD) -log $(LOGS)/5_2_extract_$$round.log flow/extract.tcl >/dev/null || exit 1; \
+	  ROUND=$$round POST_INPUT=$$input POST_SPEF=$(BUILD_DIR)/scratch/5_2_post.spef CORNERS="$(STAGE_CORNERS)" \
+	    $(TIMED) $(LOGS)/5_2_post_$$round.time $(OPENROAD) -log $(LOGS)/5_2_post_$$round.log flow/post_route.tcl >/dev/null || exit 1; \
+	  if [ -f $(BUILD_DIR)/scratch/5_2_post_done ]; then break; fi; \
+	  input=$(BUILD_DIR)/5_2_post_$$round.odb; round=$$((round + 1)); \
+	done; \
+	cp $$input $@
+
 # FINISH
 finish: $(BUILD_DIR)/6_final.odb $(REPORTS)/6_final.txt
 
-$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha | $(BUILD_DIR)/5_route.odb
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha | $(BUILD_DIR)/5_2_post.odb
 	$(TIMED) $(LOGS)/6_final.time $(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl >/dev/null
 	DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=$(REPORTS)/6_final.png IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
 	  klayout -zz -r flow/image.py
@@ -177,7 +204,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
 # because with several corners loaded the fast view takes the slow
 # clock-to-output.
 HANDOFF = $(BUILD_DIR)/handoff
-handoff: place cts route finish $(HANDOFF)/farad_mle.lef $(BUILD_DIR)/6_final.gds
+handoff: place cts route post finish $(HANDOFF)/farad_mle.lef $(BUILD_DIR)/6_final.gds
 
 $(HANDOFF)/farad_mle.lef: $(STAMPS)/handoff.sha | $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(HANDOFF)

@@ -73,9 +73,10 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # 20 ps from the free-running flops at SS. One buffer step is 25 to 40 ps.
 GATE_TOLERANCE = 20
 
-# Clock wires over 40 um get a buffer after the tree, for the 60 ps clock slew
-# limit at TT.
+# A leaf buffer more than 40 um from one of its flops gets a buffer among
+# them, for the 60 ps clock slew limit at TT.
 CLOCK_MAX_WIRE = 40
+CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 BALANCE_ROUNDS = 6
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
@@ -93,10 +94,6 @@ HOLD_MARGIN = 10
 # choice of the mean register moved the port budgets.
 PORT_HOLD_UNCERTAINTY = 50
 
-# Macro clock pins are repaired against 25 ps of hold uncertainty, since their
-# input pins lost up to 14 ps of hold from global route to extraction.
-MACRO_HOLD_UNCERTAINTY = 25
-
 # ROUTING
 # Repair leaves a fifth of the slew and capacitance limits spare at global
 # route, since extraction after detailed routing put 10 pins 10% over.
@@ -105,6 +102,13 @@ REPAIR_MAX_FANOUT = 32
 
 # These are the platform's own reductions of every routing layer's capacity.
 ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# REPAIR AFTER ROUTING
+# Extracted parasitics are exact for sign-off's rules, so the slew and
+# capacitance limits keep only 5% spare there. Three rounds leave room for a
+# repair that moves a neighbour's timing.
+POST_REPAIR_MARGIN = 5
+POST_ROUTE_ROUNDS = 3
 
 # FILL
 # Every flavour gets its own fill, since a gap next to an RVT cell takes RVT fill.

@@ -121,11 +121,100 @@ foreach {macro gate} $macros {
   utl::info FLW 60 "[$macro getName] hangs on $source"
 }
 
-# LONG CLOCK WIRES
-# Some leaf buffers sat 60 um from their flops, and the clock pins then saw
-# 118 ps of slew at TT against 60 allowed, so long clock wires get buffers
-# before the branches are balanced.
-repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE)
+# LONG CLOCK LEAVES
+# The tree builder left leaf buffers driving flops spread over 45 um, and
+# those clock pins saw 118 ps of slew at TT against 60 allowed. The flops of
+# such a leaf are split into groups whose bounding box is at most
+# CLOCK_MAX_WIRE in half-perimeter. The leaf buffer moves to the middle of its
+# first group, when it stands more than half that away, and each further
+# group gets a copy on the same input, so no flop gains a buffer level. Behind a clock gate, each group gets a buffer.
+# The tree builder's dummy loads, whose outputs are open, stay on the leaf.
+proc split_sinks {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $limit || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+proc centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  set flops_only 1
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$pin getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$pin getBBox]
+      lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set flops_only 0
+    }
+  }
+  if {$driver ne "" && $flops_only && [llength $sinks] > 1} {
+    lappend leaf_nets $net $driver $sinks
+  }
+}
+set split_count 0
+foreach {net driver sinks} $leaf_nets {
+  set groups [split_sinks $sinks [expr {$::env(CLOCK_MAX_WIRE) * $dbu}]]
+  set cloned [string match BUF* [[$driver getMaster] getName]]
+  lassign [centre [lindex $groups 0]] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {[llength $groups] == 1 && !($cloned && $distance > $::env(CLOCK_MAX_WIRE) * $dbu / 2)} continue
+  set name [string map {. _ \\ {} [ _ ] _} [$net getName]]
+  set index 0
+  foreach group $groups {
+    lassign [centre $group] x y
+    if {$cloned && $index == 0} {
+      $driver setLocation $x $y
+    } else {
+      if {$cloned} {
+        set master [$driver getMaster]
+        set input [[$driver findITerm A] getNet]
+      } else {
+        set master $leaf_master
+        set input $net
+      }
+      set buffer [odb::dbInst_create $block $master ${name}_group_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_group_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      foreach sink $group {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $output
+      }
+    }
+    incr index
+  }
+  incr split_count
+  utl::info FLW 62 [format "%s: %d flops in %d groups, leaf moved %.0f um" [$net getName] [llength $sinks] [llength $groups] \
+    [expr {$cloned ? double($distance) / $dbu : 0}]]
+}
+utl::info FLW 63 "$split_count clock leaves split or moved"
 
 # BRANCH BALANCE
 # The tree builder left gated branches up to 70 ps off the free-running flops
@@ -215,23 +304,7 @@ read_constraints $::env(FLOW_SDC)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# Sign-off times each corner alone and counts port budgets from the register
-# nearest that corner's mean, which came out 40 ps apart from the one that a
-# session of several corners picks. The first flops of the scan chains get
-# that much more hold uncertainty for the repair. The request registers are
-# left out, since req_valid also reaches a flop whose setup has no 40 ps spare.
-set port_clock_pins {}
-foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
-  if {$pin ne ""} {
-    dict set port_clock_pins [get_full_name $pin] 1
-  }
-}
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins [dict keys $port_clock_pins]]
-# The macros' 50 ps hold checks came out up to 14 ps worse after extraction
-# than at global route, so the macro clock pins get more uncertainty too.
-set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins -of_objects [get_cells -filter "is_memory"] -filter "name == clk"]
+set_port_hold_margin
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring

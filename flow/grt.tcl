@@ -37,32 +37,16 @@ estimate_parasitics -global_routing
 # Nets of over a hundred loads met the slew limit on the router's estimate and
 # missed it by 10% once extracted, so repair also splits them by fanout.
 set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 global_route -start_incremental
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# Sign-off times each corner alone and counts port budgets from the register
-# nearest that corner's mean, which came out 40 ps apart from the one that a
-# session of several corners picks. The first flops of the scan chains get
-# that much more hold uncertainty for the repair. The request registers are
-# left out, since req_valid also reaches a flop whose setup has no 40 ps spare.
-set port_clock_pins {}
-foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
-  if {$pin ne ""} {
-    dict set port_clock_pins [get_full_name $pin] 1
-  }
-}
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins [dict keys $port_clock_pins]]
-# The macros' 50 ps hold checks came out up to 14 ps worse after extraction
-# than at global route, so the macro clock pins get more uncertainty too.
-set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins -of_objects [get_cells -filter "is_memory"] -filter "name == clk"]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set_port_hold_margin
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

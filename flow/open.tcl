@@ -66,3 +66,20 @@ proc check_supplies {} {
     utl::error FLW 2 "$loose supply pins are not connected"
   }
 }
+
+# Sign-off times each corner alone and counts port budgets from the register
+# nearest that corner's mean, which came out 40 ps apart from the one that a
+# session of several corners picks. The first flops of the scan chains get
+# that much more hold uncertainty for the repair. The request registers are
+# left out, since req_valid also reaches a flop whose setup has no 40 ps spare.
+proc set_port_hold_margin {} {
+  set port_clock_pins {}
+  foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
+    if {$pin ne ""} {
+      dict set port_clock_pins [get_full_name $pin] 1
+    }
+  }
+  set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins [dict keys $port_clock_pins]]
+}

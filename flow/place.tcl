@@ -31,7 +31,11 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_mode -buffer_name scan_mo
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # REPAIR
+# Nets of over a hundred loads, such as the 128 select pins of a word
+# multiplexer, met the slew limit on the estimates and missed it by 13% once
+# routed. Each gets a buffer tree along its loads here.
 estimate_parasitics -placement
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design
 repair_timing -setup
 detailed_placement

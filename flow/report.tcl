@@ -11,7 +11,7 @@ source $platform/setRC.tcl
 # Extracted parasitics reach only the first corner of a session, so each
 # corner reads them back from a SPEF. The constraints follow them, since the
 # port budgets' reference register is chosen from the timed tree.
-if {$stage in {5_route 6_final}} {
+if {$stage in {5_route 5_2_post 6_final}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   if {[llength $corners] > 1} {
     file mkdir $build/scratch
@@ -149,6 +149,27 @@ foreach group {core_clk ctl_clk} {
 }
 puts $file [format "  cells %d, utilization %.1f%%, SLVT %.1f%% of cells" $cells \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
+# Clock-pin slew is held to 60 ps at TT on every register. The clock gates
+# and macros are shown beside them.
+if {$::clock_tree_built && "TT" in $corners} {
+  set scene [list [sta::find_scene TT]]
+  foreach {kind clock_pins} [list registers [all_registers -clock_pins] "gates and macros" \
+      [concat [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"] \
+              [get_pins -of_objects [get_cells -filter "is_memory"] -filter "name == clk"]]] {
+    set worst 0.0
+    set over 0
+    foreach pin $clock_pins {
+      foreach vertex [$pin vertices] {
+        set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > 60} {
+          incr over
+        }
+      }
+    }
+    puts $file [format "  clock-pin slew TT  worst %.1f ps, %d of %d pins over 60 ps (%s)" $worst $over [llength $clock_pins] $kind]
+  }
+}
 foreach name [list ${stage}_overflow.txt ${stage}_violations.txt] {
   if {[file exists $reports/$name]} {
     set count [open $reports/$name]
