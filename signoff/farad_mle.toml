@@ -77,7 +77,7 @@ reason = "each reset pin meets its own two-flop reset synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_table_port.u_ctl_port.request_reg"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the command request is a level that the core samples through two flops"
 
 [[crossing]]
@@ -85,7 +85,7 @@ scheme = "synchroniser"
 from = ["u_table_port.u_core_cmd.core_acknowledge_reg", "u_table_port.u_core_cmd.core_abort_reg",
         "u_table_port.u_core_cmd.core_active_reg", "u_table_port.u_core_cmd.error_flag_reg",
         "u_reset_sync.sync_stage2_reg"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core's handshake levels, error flag and reset state reach the control side through two flops each"
 
 [[crossing]]
@@ -93,12 +93,12 @@ scheme = "qualified"
 from = ["u_table_port.u_ctl_port.stage_words*", "u_table_port.u_ctl_port.stage_address*",
         "u_table_port.u_ctl_port.stage_table*", "u_table_port.u_ctl_port.inject_*",
         "u_table_port.u_ctl_port.command_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the staging fields are held while the request is up, and the core loads them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_table_port.u_core_cmd.readback_data*", "u_table_port.u_core_cmd.sec_snapshot*",
         "u_table_port.u_core_cmd.ded_snapshot*", "u_table_port.u_core_cmd.error_snapshot*"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the read-back and snapshot registers change only while the command is busy, and the control side reads them only once the synchronized acknowledge has ended it"
