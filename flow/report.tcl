@@ -170,6 +170,34 @@ if {$::clock_tree_built && "TT" in $corners} {
     puts $file [format "  clock-pin slew TT  worst %.1f ps, %d of %d pins over 60 ps (%s)" $worst $over [llength $clock_pins] $kind]
   }
 }
+# The write data pins are held stable by the staging rule, so hold repair
+# should leave them alone. Buffers named by hold repair are counted on them.
+if {$::clock_tree_built} {
+  set pins 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      if {![string match wd_in* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      incr pins
+      set net [$pin getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {[string match hold* [$driver getName]]} {
+          incr buffers
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  puts $file "  hold buffers on write data: $buffers on $pins wd_in pins"
+}
 foreach name [list ${stage}_overflow.txt ${stage}_violations.txt] {
   if {[file exists $reports/$name]} {
     set count [open $reports/$name]
