@@ -132,7 +132,7 @@ module farad_mle_tb;
   real core_edge_time = -1.0;
   real control_edge_time = -1.0;
 
-  // Edge times are noted before the clock toggles, so a process woken by the edge always sees its own edge's time.
+  // Edge times are noted before the clock toggles. A process woken by the edge then sees its own edge's time.
   task automatic run_clocks();
     fork
       forever begin
@@ -161,7 +161,7 @@ module farad_mle_tb;
   int     core_reset_request = 0;
   int     core_reset_remaining = 10;
   int     core_resets = 0;
-  logic   rst_next = 1'b0;
+  logic   rst_n_next = 1'b0;
   logic   response_checks_on = 1'b0;
   int     miss_action = DROP;
   int     miss_action_written = 1;
@@ -301,7 +301,7 @@ module farad_mle_tb;
     return (value & (value - 1)) == 0;
   endfunction
 
-  // XOR of the Hamming positions of the set data bits, which is the check field before the inversion.
+  // check field before inversion
   function automatic logic [8:0] hamming_checks(input int k, input logic [255:0] data);
     logic [8:0] checks = '0;
     int position = 1;
@@ -348,7 +348,7 @@ module farad_mle_tb;
     return {7'd0, flip_b, bit_b[7:0], 7'd0, flip_a, bit_a[7:0]};
   endfunction
 
-  // Stored index of a Hamming position.
+  // stored index of a position
   function automatic int position_index(input int k, input int position);
     int data_index = 0;
     for (int p = 1; p < position; p++)
@@ -359,8 +359,8 @@ module farad_mle_tb;
     return data_index;
   endfunction
 
-  // Data and two flips that store an all-ones word. The all-ones word sits at distance two from exactly
-  // one code word of a full-length extended Hamming code: flip the bit its syndrome names and the parity bit.
+  // The all-ones word is two flips from one code word, found by flipping the bit its syndrome names and the
+  // parity bit, since every code here is a full-length extended Hamming code.
   task automatic all_ones_recipe(input int table_number, output logic [255:0] data, output logic [31:0] inject);
     int k = data_bits(table_number);
     int r = check_bits(table_number);
@@ -387,7 +387,7 @@ module farad_mle_tb;
       fail($sformatf("bench all-ones recipe for table %0d does not give all ones", table_number));
   endtask
 
-  // Check bits 0 and 1 of the code word of zero data are the only ones set.
+  // flips that give the all-zeros word
   function automatic logic [31:0] all_zeros_inject(input int table_number);
     int k = data_bits(table_number);
     return inject_value(k, 1'b1, k + 1, 1'b1);
@@ -501,7 +501,7 @@ module farad_mle_tb;
       due_valid[slot] = 1'b0;
   endtask
 
-  // Responses due in the first three cycles after the fall may appear; later ones must not.
+  // lookups in flight at a core reset
   task automatic cancel_in_flight();
     for (int slot = 0; slot < 64; slot++)
       if (due_valid[slot]) begin
@@ -517,13 +517,13 @@ module farad_mle_tb;
       core_reset_remaining--;
       if (core_reset_remaining == 0) begin
         rst_n <= 1'b1;
-        rst_next = 1'b1;
+        rst_n_next = 1'b1;
         reset_rise_edge = core_edge;
         reset_rise_time = $realtime;
       end
     end else if (core_reset_request > 0) begin
       rst_n <= 1'b0;
-      rst_next = 1'b0;
+      rst_n_next = 1'b0;
       reset_fall_edge = core_edge;
       core_reset_remaining = core_reset_request;
       core_reset_request = 0;
@@ -566,7 +566,7 @@ module farad_mle_tb;
     valid_run++;
     if (valid_run > longest_valid_run)
       longest_valid_run = valid_run;
-    if (!rst_next)
+    if (!rst_n_next)
       return;
     due_valid[slot] = 1'b1;
     due_edge[slot] = sample + LATENCY;
@@ -600,7 +600,7 @@ module farad_mle_tb;
     return expectation;
   endfunction
 
-  // A group outside 224/4 reads no bank, so its answer does not depend on any table.
+  // A group outside 224/4 reads no bank, and its answer depends on no table.
   task automatic drive_filler();
     request_t request;
     logic [3:0] top = 4'($urandom_range(0, 14));
@@ -664,12 +664,12 @@ module farad_mle_tb;
 
   task automatic drive_slot();
     longint since = core_edge + 1 - reset_rise_edge;
-    if (quiet_after_reset && rst_next && since == 4 && traffic_on && file_traffic)
+    if (quiet_after_reset && rst_n_next && since == 4 && traffic_on && file_traffic)
       while (!line_valid[stream_line] && stream_line < request_count - 1)
         stream_line++;
-    if (quiet_after_reset && rst_next && since >= 1 && since <= 3) begin
+    if (quiet_after_reset && rst_n_next && since >= 1 && since <= 3) begin
       drive_idle(1'b0);
-    end else if (token_request && rst_next) begin
+    end else if (token_request && rst_n_next) begin
       drive_idle(1'b0);
       token_edge = core_edge + 1;
       token_time = $realtime;
@@ -778,7 +778,7 @@ module farad_mle_tb;
   real last_served_time = 0.0;
 
   // Control inputs change a fixed delay after the edge. Verilator shows a nonblocking assignment made by a
-  // thread woken at an edge to the design at that same edge, so driving at the edge would race.
+  // thread woken at an edge to the design at that same edge, and a change at the edge would race the flops.
   task automatic align_control_drive();
     if ($realtime - control_edge_time > DRIVE_DELAY - 0.001 && $realtime - control_edge_time < DRIVE_DELAY + 0.001)
       return;
@@ -883,7 +883,7 @@ module farad_mle_tb;
     commands_done++;
   endtask
 
-  // The first poll after a command also checks that busy and request are up.
+  // wait for the core to take it
   task automatic wait_core_taken(input string what);
     logic [31:0] status;
     int polls = 0;
@@ -912,7 +912,7 @@ module farad_mle_tb;
     expect_command_end(1'b0, $sformatf("write of table %0d word %h", table_number, address));
   endtask
 
-  // Every slot stays valid until the core has taken the command, so the one idle slot that follows is the token's.
+  // Every slot stays valid until the core has taken the command. The one idle slot that follows is then the token's.
   task automatic place_token(input logic final_write);
     token_final = final_write;
     token_request = 1'b1;
@@ -1208,7 +1208,8 @@ module farad_mle_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // The miss action changes between lookups only, so traffic is drained around each change.
+  // Traffic is drained around each miss-action change, because the interface does not order the command
+  // against lookups in flight.
   task automatic run_stream();
     file_traffic = 1'b1;
     traffic_on = 1'b1;
@@ -1226,7 +1227,7 @@ module farad_mle_tb;
     file_traffic = 1'b0;
   endtask
 
-  // Counters start from zero, and the case's miss action for line 0 is set before its traffic.
+  // counters and first miss action
   task automatic prepare_traffic();
     logic [31:0] sec;
     logic [31:0] ded;
@@ -1337,7 +1338,7 @@ module farad_mle_tb;
     path_data[index] = data;
   endtask
 
-  // Word n of the path is the word of table n that the deep lookup reads; word 19 is an empty group first level.
+  // Word n of the path is the word of table n that the deep lookup reads, and word 19 is an empty group first level.
   task automatic build_own_path(input logic overflow);
     logic [3:0] key;
     logic [43:0] match_way0;
@@ -1433,7 +1434,7 @@ module farad_mle_tb;
       sec_expected++;
   endtask
 
-  // The deep lookup with its own interface and with another one.
+  // deep lookup, both interfaces
   task automatic own_pair(input int effect);
     own_lookup(OWN_SOURCE, OWN_GROUP, OWN_IIF, effect);
     own_lookup(OWN_SOURCE, OWN_GROUP, OWN_IIF ^ 10'h200, effect);
@@ -1462,7 +1463,7 @@ module farad_mle_tb;
     end
   endtask
 
-  // STATUS bit 4 follows the sticky flag through a synchronizer, so it is polled for a short while.
+  // error flag through its synchronizer
   task automatic check_error_flag(input logic value, input string what);
     logic [31:0] status;
     int polls = 0;
@@ -1530,7 +1531,7 @@ module farad_mle_tb;
     check_counters(1'b0, "after the updates");
   endtask
 
-  // A request whose answer differs between two table versions.
+  // request changed by an update
   function automatic int changed_line(input int version);
     for (int line = 0; line < request_count; line++)
       if (line_valid[line] && expected[version][valid_index[line]] != expected[version + 1][valid_index[line]])
@@ -1632,7 +1633,7 @@ module farad_mle_tb;
     own_pair(EFFECT_CLEAN);
   endtask
 
-  // Words that a lookup does not need are not read, so their errors do not reach it.
+  // words a lookup does not read
   task automatic own_unread_words();
     poison(17);
     poison(18);
@@ -1703,6 +1704,7 @@ module farad_mle_tb;
 
   task automatic run_ecc();
     logic [31:0] value;
+    // case with injected words
     control_write(IRQ_ENABLE, 32'h1);
     load_case("ecc");
     load_case_tables();
@@ -1713,6 +1715,7 @@ module farad_mle_tb;
     run_stream();
     drain();
     check_file_counters("ecc case");
+    // error flag, interrupt and counters
     check_error_flag(1'b1, "after the ecc case");
     control_read(IRQ_STATUS, value);
     if (value[0] !== 1'b1)
@@ -1730,6 +1733,7 @@ module farad_mle_tb;
     if (ctl_irq !== 1'b0)
       fail("ctl_irq high after IRQ_STATUS was cleared");
 
+    // bench injections in every bank
     own_bank_errors();
     check_error_flag(1'b1, "after the bench's injections");
     check_counters(1'b0, "bench injections");
@@ -1828,7 +1832,7 @@ module farad_mle_tb;
       fail($sformatf("%s: STATUS bit %0d never became %b", what, number, value));
   endtask
 
-  // Time from a token's slot to the rise of the command-end interrupt, used to aim resets at the late phases.
+  // command-end timing
   task automatic calibrate_command_end();
     logic [31:0] status;
     control_write(IRQ_STATUS, 32'h3);
@@ -1855,7 +1859,7 @@ module farad_mle_tb;
              command_to_acknowledge, command_to_irq);
   endtask
 
-  // STATUS is read back to back until the reset is due, and the last reading names the phase it hit.
+  // STATUS polls until a reset
   task automatic status_until(input real target, output logic [31:0] last);
     logic [31:0] status;
     last = '0;
@@ -1871,8 +1875,7 @@ module farad_mle_tb;
       phase_hits[1]++;
   endtask
 
-  // Late trials are named by the reset's time against the token leaving the pipeline and against the first
-  // STATUS that showed the acknowledge in calibration, with the last STATUS read before the reset.
+  // handshake phase of a late trial
   function automatic string handshake_text(input logic [31:0] status, input int phase, input real delay);
     string window;
     if (phase != PHASE_LATE)
@@ -1910,14 +1913,17 @@ module farad_mle_tb;
     prepare_traffic();
     set_miss_action(0);
     read_word(record_table[tables_first + 1], record_address[tables_first + 1], held);
+    // traffic with misses passed
     stream_loop = 1'b1;
     file_traffic = 1'b1;
     traffic_on = 1'b1;
     wait_core_cycles(300);
 
+    // short reset
     core_reset_pulse(6);
     wait_core_cycles(200);
 
+    // first request at edge 4, read-back held off
     quiet_after_reset = 1'b1;
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
@@ -1931,6 +1937,7 @@ module farad_mle_tb;
     quiet_after_reset = 1'b0;
     wait_core_cycles(200);
 
+    // control-side access served, staging held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_read_at_once(ID, value, "ID during the core reset");
@@ -1942,6 +1949,7 @@ module farad_mle_tb;
       fail("staging write served during the core reset");
     wait_core_cycles(200);
 
+    // snapshot register held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_read(SEC_COUNT, value);
@@ -1949,6 +1957,7 @@ module farad_mle_tb;
       fail("SEC_COUNT read served during the core reset");
     wait_core_cycles(200);
 
+    // command held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_write(COMMAND, OP_SNAPSHOT);
@@ -1957,6 +1966,7 @@ module farad_mle_tb;
     expect_command_end(1'b0, "snapshot issued during the core reset");
     wait_core_cycles(200);
 
+    // counters cleared, tables kept
     stream_loop = 1'b0;
     traffic_on = 1'b0;
     file_traffic = 1'b0;
@@ -1978,12 +1988,14 @@ module farad_mle_tb;
     logic token_placed = 1'b0;
     logic [31:0] seen_status = '0;
     string what = {"core reset ", phase_text(phase, delay)};
+    // old words
     write_word(table_a, address_a, old_a, '0);
     write_word(table_b, address_b, random_data(table_b), '0);
     control_write(IRQ_STATUS, 32'h3);
     stage_word(table_a, address_a, new_a, '0);
     wait (valid_run == 0);
     hold_valid = 1'b1;
+    // reset in the chosen phase
     case (phase)
       PHASE_REQUEST: begin
         fork
@@ -2012,6 +2024,7 @@ module farad_mle_tb;
     wait (core_reset_remaining == 0);
     hold_valid = 1'b0;
 
+    // next command at once
     stage_word(table_b, address_b, new_b, '0);
     control_read(STATUS, status);
     if (status[BUSY] || status[DONE] === status[ABORTED])
@@ -2025,6 +2038,7 @@ module farad_mle_tb;
     control_write(COMMAND, OP_WRITE);
     expect_command_end(1'b0, {what, ", next command"});
     check_word(table_b, address_b, encode(table_b, new_b), {what, ", next command"});
+    // both words read back
     read_word(table_a, address_a, seen);
     if (seen !== encode(table_a, old_a) && seen !== encode(table_a, new_a))
       fail($sformatf("%s: word neither old nor new: %h", what, seen));
@@ -2051,7 +2065,7 @@ module farad_mle_tb;
   endtask
 
   // CONTROL RESET
-  // A command that the core has taken completes with its own data, so its word ends new. The next command's
+  // A command that the core has taken completes with its own data and its word ends new. The next command's
   // first access is presented at once and is held off until the core is idle.
   task automatic control_reset_trial(input int phase, input real delay, input int table_a, input int address_a,
                                      input int table_b, input int address_b);
@@ -2066,12 +2080,14 @@ module farad_mle_tb;
     logic [31:0] seen_status = '0;
     int edges;
     string what = {"control reset ", phase_text(phase, delay)};
+    // old words
     write_word(table_a, address_a, old_a, '0);
     write_word(table_b, address_b, random_data(table_b), '0);
     control_write(IRQ_ENABLE, 32'h3);
     stage_word(table_a, address_a, new_a, '0);
     wait (valid_run == 0);
     hold_valid = 1'b1;
+    // reset in the chosen phase
     case (phase)
       PHASE_REQUEST: begin
         fork
@@ -2131,9 +2147,11 @@ module farad_mle_tb;
     if (value !== '0)
       fail($sformatf("%s: COMMAND %h after the control reset", what, value));
 
+    // next command
     stage_word(table_b, address_b, new_b, '0);
     write_word_exact(table_b, address_b, new_b, '0, 1'b1);
     check_word(table_b, address_b, encode(table_b, new_b), {what, ", next command"});
+    // both words read back
     read_word(table_a, address_a, seen);
     if (seen !== encode(table_a, old_a) && seen !== encode(table_a, new_a))
       fail($sformatf("%s: word neither old nor new: %h", what, seen));
@@ -2184,7 +2202,7 @@ module farad_mle_tb;
       fail($sformatf("%s: ctl_irq %b, expected %b", what, ctl_irq, level));
   endtask
 
-  // Busy is held by keeping every slot valid until a forked token placement, so hold-off can be timed.
+  // command held busy
   task automatic start_held_command(input int table_number, input int address, input logic [255:0] data);
     stage_word(table_number, address, data, '0);
     hold_valid = 1'b1;
@@ -2211,6 +2229,7 @@ module farad_mle_tb;
     logic [255:0] bank_data [0:18];
     int registers [0:10];
 
+    // reset values
     check_register(STATUS, 32'h0, "reset value");
     check_register(COMMAND, 32'h0, "reset value");
     check_register(IRQ_ENABLE, 32'h0, "reset value");
@@ -2219,12 +2238,14 @@ module farad_mle_tb;
     if (ctl_irq !== 1'b0)
       fail("ctl_irq high after reset");
 
+    // every address, idle
     for (int address = 0; address < 256; address++) begin
       control_read_at_once(8'(address), value, "idle read");
       if (!listed(address) && value !== '0)
         fail($sformatf("unlisted register %h reads %h", address, value));
     end
 
+    // read-write registers
     for (int n = 0; n < 11; n++)
       registers[n] = n < 10 ? n : int'(IRQ_ENABLE);
     for (int n = 0; n < 11; n++)
@@ -2235,6 +2256,7 @@ module farad_mle_tb;
       end
     control_write(IRQ_ENABLE, 32'h0);
 
+    // unlisted addresses
     for (int n = 0; n < 10; n++)
       control_write(8'(n), 32'h1357_0000 + n);
     for (int address = 0; address < 256; address++)
@@ -2249,6 +2271,7 @@ module farad_mle_tb;
     check_register(COMMAND, 32'h0, "after unlisted writes");
     stage_known = '0;
 
+    // read-only registers
     read_word(5, 8'h11, word);
     for (int address = STATUS; address <= ID; address++)
       if (address == STATUS || address == ID || (address >= READBACK0 && address <= ERROR_SNAPSHOT)) begin
@@ -2257,6 +2280,7 @@ module farad_mle_tb;
         check_register(8'(address), previous_value, "read-only register after a write");
       end
 
+    // command register
     control_write(COMMAND, 32'hFFFF_FFE3);
     expect_command_end(1'b0, "miss action command with every other bit set");
     miss_action = PUNT;
@@ -2271,6 +2295,7 @@ module farad_mle_tb;
     filler_traffic(60);
     set_miss_action(1);
 
+    // interrupts
     control_write(IRQ_STATUS, 32'h3);
     control_write(IRQ_ENABLE, 32'h0);
     read_word(0, 8'h00, word);
@@ -2290,6 +2315,7 @@ module farad_mle_tb;
     check_irq(1'b0, "command end cleared");
     control_write(IRQ_ENABLE, 32'h0);
 
+    // reads while busy
     traffic_on = 1'b1;
     data = random_data(3);
     write_word(3, 8'h30, data, '0);
@@ -2310,6 +2336,7 @@ module farad_mle_tb;
       fail($sformatf("READBACK0 %h after a write command, expected the earlier read-back %h", value, word[31:0]));
     expect_command_end(1'b0, "held command");
 
+    // staging write while busy
     data = random_data(3);
     start_held_command(3, 8'h31, data);
     fork
@@ -2321,6 +2348,7 @@ module farad_mle_tb;
     expect_command_end(1'b0, "held command");
     check_word(3, 8'h31, encode(3, data), "word of a command whose staging was rewritten while busy");
 
+    // command while busy
     data = random_data(3);
     start_held_command(3, 8'h32, data);
     fork
@@ -2334,6 +2362,7 @@ module farad_mle_tb;
     if (word !== encode(3, data))
       fail($sformatf("read-back issued during a write reads %h, expected %h", word, encode(3, data)));
 
+    // snapshot register while busy
     start_held_command(3, 8'h33, random_data(3));
     fork
       token_later();
@@ -2344,6 +2373,7 @@ module farad_mle_tb;
     traffic_on = 1'b0;
     drain();
 
+    // table numbers without a bank
     for (int t = 0; t < 19; t++) begin
       bank_data[t] = random_data(t);
       write_word(t, 8'h3C, bank_data[t], '0);
@@ -2358,6 +2388,7 @@ module farad_mle_tb;
     for (int t = 0; t < 19; t++)
       check_word(t, 8'h3C, encode(t, bank_data[t]), "after writes to table numbers without a bank");
 
+    // staging bits above the word
     for (int t = 0; t < 19; t++) begin
       for (int i = 0; i < 8; i++)
         data[32 * i +: 32] = $urandom;
@@ -2400,7 +2431,7 @@ module farad_mle_tb;
     #(DRIVE_DELAY);
     ctl_rst_n = 1'b1;
     repeat (4) @(posedge ctl_clk);
-    wait (rst_next);
+    wait (rst_n_next);
     wait_not_busy(status);
   endtask
 
