@@ -566,6 +566,8 @@ module farad_mle_tb;
     valid_run++;
     if (valid_run > longest_valid_run)
       longest_valid_run = valid_run;
+    if (valid_run == 128)
+      fail("bench drove 128 valid slots in a row");
     if (!rst_n_next)
       return;
     due_valid[slot] = 1'b1;
@@ -775,6 +777,7 @@ module farad_mle_tb;
   localparam real DRIVE_DELAY = 1.0;
 
   int  access_limit = 40000;
+  real last_presented_time = 0.0;
   real last_served_time = 0.0;
 
   // Control inputs change a fixed delay after the edge. Verilator shows a nonblocking assignment made by a
@@ -794,6 +797,7 @@ module farad_mle_tb;
     ctl_write = write;
     ctl_addr = address;
     ctl_wdata = data;
+    last_presented_time = $realtime;
     edges = 0;
     forever begin
       @(posedge ctl_clk);
@@ -912,6 +916,12 @@ module farad_mle_tb;
     expect_command_end(1'b0, $sformatf("write of table %0d word %h", table_number, address));
   endtask
 
+  // The hold starts at an idle slot, so that the run of valid slots stays within the parser's 127.
+  task automatic start_hold();
+    wait (valid_run == 0);
+    hold_valid = 1'b1;
+  endtask
+
   // Every slot stays valid until the core has taken the command. The one idle slot that follows is then the token's.
   task automatic place_token(input logic final_write);
     token_final = final_write;
@@ -923,7 +933,7 @@ module farad_mle_tb;
                                   input logic [31:0] inject, input logic final_write);
     string what = $sformatf("write of table %0d word %h", table_number, address);
     stage_word(table_number, address, data, inject);
-    hold_valid = 1'b1;
+    start_hold();
     control_write(COMMAND, OP_WRITE);
     wait_core_taken(what);
     place_token(final_write);
@@ -1839,7 +1849,7 @@ module farad_mle_tb;
     control_write(IRQ_ENABLE, 32'h2);
     irq_seen = 1'b0;
     stage_word(1, 8'h40, random_data(1), '0);
-    hold_valid = 1'b1;
+    start_hold();
     control_write(COMMAND, OP_WRITE);
     wait_core_taken("calibration");
     place_token(1'b1);
@@ -1993,8 +2003,7 @@ module farad_mle_tb;
     write_word(table_b, address_b, random_data(table_b), '0);
     control_write(IRQ_STATUS, 32'h3);
     stage_word(table_a, address_a, new_a, '0);
-    wait (valid_run == 0);
-    hold_valid = 1'b1;
+    start_hold();
     // reset in the chosen phase
     case (phase)
       PHASE_REQUEST: begin
@@ -2077,6 +2086,7 @@ module farad_mle_tb;
     logic [31:0] value;
     logic taken = 1'b0;
     logic next_presented = 1'b0;
+    real next_served = 0.0;
     logic [31:0] seen_status = '0;
     int edges;
     string what = {"control reset ", phase_text(phase, delay)};
@@ -2085,8 +2095,7 @@ module farad_mle_tb;
     write_word(table_b, address_b, random_data(table_b), '0);
     control_write(IRQ_ENABLE, 32'h3);
     stage_word(table_a, address_a, new_a, '0);
-    wait (valid_run == 0);
-    hold_valid = 1'b1;
+    start_hold();
     // reset in the chosen phase
     case (phase)
       PHASE_REQUEST: begin
@@ -2117,11 +2126,12 @@ module farad_mle_tb;
             control_reset_pulse(2);
             next_presented = 1'b1;
             stage_register(0, new_b[31:0] ^ 32'h1);
-            if (last_served_time <= token_time)
-              fail($sformatf("%s: staging write served %0.1f ns before the waiting command's slot", what,
-                             token_time - last_served_time));
+            next_served = last_served_time;
           end
         join
+        if (next_served <= token_time)
+          fail($sformatf("%s: staging write served %0.1f ns before the waiting command's slot", what,
+                         token_time - next_served));
         control_read(STATUS, status);
       end
       default: begin
@@ -2205,19 +2215,24 @@ module farad_mle_tb;
   // command held busy
   task automatic start_held_command(input int table_number, input int address, input logic [255:0] data);
     stage_word(table_number, address, data, '0);
-    hold_valid = 1'b1;
+    start_hold();
     control_write(COMMAND, OP_WRITE);
     wait_core_taken("held command");
   endtask
 
+  // The token's slot follows two samples of the held access, which keeps the run of valid slots short.
   task automatic token_later();
-    wait_core_cycles(40);
+    wait (ctl_req);
+    repeat (2) @(posedge ctl_clk);
     place_token(1'b1);
   endtask
 
   task automatic check_held_off(input string what);
     if (last_served_time <= token_time)
       fail($sformatf("%s served while busy, %0.1f ns before the token's slot", what, token_time - last_served_time));
+    else if (last_presented_time >= token_time)
+      fail($sformatf("%s presented %0.1f ns after the token's slot, not while busy", what,
+                     last_presented_time - token_time));
   endtask
 
   task automatic run_register_map();
@@ -2323,10 +2338,6 @@ module farad_mle_tb;
     start_held_command(3, 8'h30, random_data(3));
     check_register(STATUS, 32'h121, "busy STATUS");
     control_read_at_once(IRQ_ENABLE, value, "IRQ_ENABLE while busy");
-    control_read_at_once(STAGE_DATA0, value, "staging read while busy");
-    control_read_at_once(STAGE_ADDR, value, "staging read while busy");
-    check_register(ID, ID_VALUE, "ID while busy");
-    check_register(8'h20, 32'h0, "unlisted while busy");
     fork
       token_later();
       control_read(READBACK0, value);
@@ -2339,6 +2350,8 @@ module farad_mle_tb;
     // staging write while busy
     data = random_data(3);
     start_held_command(3, 8'h31, data);
+    control_read_at_once(STAGE_DATA0, value, "staging read while busy");
+    control_read_at_once(STAGE_ADDR, value, "staging read while busy");
     fork
       token_later();
       control_write(STAGE_DATA0, ~data[31:0]);
@@ -2351,6 +2364,8 @@ module farad_mle_tb;
     // command while busy
     data = random_data(3);
     start_held_command(3, 8'h32, data);
+    check_register(ID, ID_VALUE, "ID while busy");
+    check_register(8'h20, 32'h0, "unlisted while busy");
     fork
       token_later();
       control_write(COMMAND, OP_READBACK);
