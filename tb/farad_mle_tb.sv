@@ -157,6 +157,7 @@ module farad_mle_tb;
   longint core_edge = 0;
   longint reset_fall_edge = 0;
   longint reset_rise_edge = 0;
+  real    reset_fall_time = 0.0;
   real    reset_rise_time = 0.0;
   int     core_reset_request = 0;
   int     core_reset_remaining = 10;
@@ -525,6 +526,7 @@ module farad_mle_tb;
       rst_n <= 1'b0;
       rst_n_next = 1'b0;
       reset_fall_edge = core_edge;
+      reset_fall_time = $realtime;
       core_reset_remaining = core_reset_request;
       core_reset_request = 0;
       core_resets++;
@@ -1915,6 +1917,15 @@ module farad_mle_tb;
   endfunction
 
   // CORE RESET
+  // The access must have been presented while rst_n was low, and served only after it rose.
+  task automatic check_held_by_reset(input string what);
+    if (!rst_n_next || last_served_time <= reset_rise_time)
+      fail({what, " served during the core reset"});
+    else if (last_presented_time <= reset_fall_time || last_presented_time >= reset_rise_time)
+      fail($sformatf("%s presented %0.1f ns after rst_n fell, outside the core reset of %0.1f ns", what,
+                     last_presented_time - reset_fall_time, reset_rise_time - reset_fall_time));
+  endtask
+
   task automatic run_core_reset();
     logic [255:0] held;
     logic [31:0] value;
@@ -1938,8 +1949,7 @@ module farad_mle_tb;
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_read(READBACK0, value);
-    if (last_served_time <= reset_rise_time)
-      fail("READBACK0 read served during the core reset");
+    check_held_by_reset("READBACK0 read");
     if (value !== held[31:0])
       fail($sformatf("READBACK0 %h after the core reset, %h before", value, held[31:0]));
     wait (core_reset_remaining == 0);
@@ -1955,24 +1965,21 @@ module farad_mle_tb;
     control_write_at_once(IRQ_ENABLE, 32'h0, "IRQ_ENABLE during the core reset");
     control_write(STAGE_DATA0, 32'h600D_F00D);
     stage_shadow[0] = 32'h600D_F00D;
-    if (last_served_time <= reset_rise_time)
-      fail("staging write served during the core reset");
+    check_held_by_reset("staging write");
     wait_core_cycles(200);
 
     // snapshot register held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_read(SEC_COUNT, value);
-    if (last_served_time <= reset_rise_time)
-      fail("SEC_COUNT read served during the core reset");
+    check_held_by_reset("SEC_COUNT read");
     wait_core_cycles(200);
 
     // command held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_write(COMMAND, OP_SNAPSHOT);
-    if (last_served_time <= reset_rise_time)
-      fail("command served during the core reset");
+    check_held_by_reset("command");
     expect_command_end(1'b0, "snapshot issued during the core reset");
     wait_core_cycles(200);
 
