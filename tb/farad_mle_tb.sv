@@ -2410,6 +2410,15 @@ module farad_mle_tb;
     for (int t = 0; t < 19; t++)
       check_word(t, 8'h3C, encode(t, bank_data[t]), "after writes to table numbers without a bank");
 
+    // read-back register through writes to every bank
+    read_word(18, 8'h3C, word);
+    for (int t = 0; t < 19; t++)
+      write_word(t, 8'h3C, random_data(t), '0);
+    for (int i = 0; i < 8; i++)
+      control_read(READBACK0 + 8'(i), data[32 * i +: 32]);
+    if (data !== word)
+      fail($sformatf("READBACK changed by write commands: %h, read back %h", data, word));
+
     // staging bits above the word
     for (int t = 0; t < 19; t++) begin
       for (int i = 0; i < 8; i++)
