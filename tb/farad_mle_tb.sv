@@ -1679,38 +1679,102 @@ module farad_mle_tb;
     restore(9);
   endtask
 
-  // Counts split by snapshots with clear under traffic must add up to the errors answered.
-  task automatic counters_under_traffic();
+  // A single-bit error anywhere in the winning entry is corrected. Way 0 wins with its entry 1, and way 1 with
+  // its entry 0 once way 0 holds no match. The second lookup of each pair fails RPF, which shows the punt bit.
+  task automatic own_entry_errors();
+    logic [255:0] way0 = path_data[15];
+    logic [255:0] way1 = path_data[16];
+    for (int b = 0; b < 44; b++) begin
+      write_word(15, path_address[15], path_data[15], inject_value(44 + b, 1'b1, 0, 1'b0));
+      own_pair(EFFECT_CORRECTED);
+    end
+    restore(15);
+
+    way0[87:44] = '0;
+    way1[43:0] = entry(1'b1, OWN_SOURCE_LABEL, OWN_GROUP_LABEL, OWN_IIF, OWN_WAY_RLP, 1'b0);
+    write_word(15, path_address[15], way0, '0);
+    write_word(16, path_address[16], way1, '0);
+    own_pair(EFFECT_CLEAN);
+    for (int b = 0; b < 44; b++) begin
+      write_word(16, path_address[16], way1, inject_value(b, 1'b1, 0, 1'b0));
+      own_pair(EFFECT_CORRECTED);
+    end
+    restore(15);
+    restore(16);
+    own_pair(EFFECT_CLEAN);
+  endtask
+
+  // Counts split by snapshots with clear under traffic must add up to the lookups answered.
+  task automatic counters_under_traffic(input logic double_error);
     logic [31:0] sec;
     logic [31:0] ded;
     logic [31:0] flags;
+    string kind = double_error ? "double-bit" : "single-bit";
     int total = 0;
     int start;
-    poison(0);
+    int answered;
+    if (double_error)
+      poison(0);
+    else
+      write_word(0, path_address[0], path_data[0], inject_value(3, 1'b1, 0, 1'b0));
     own_request = {1'b1, OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000};
-    own_expected = error_response(16'h0000);
+    own_expected = double_error ? error_response(16'h0000) : own_response(OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000);
     wait_core_cycles(LATENCY + 4);
     snapshot(1'b1, sec, ded, flags);
-    start = ded_responses;
+    start = double_error ? ded_responses : responses_checked;
     own_repeat = 1'b1;
     traffic_on = 1'b1;
     for (int n = 0; n < 4; n++) begin
       wait_core_cycles(29 + 7 * n);
       snapshot(1'b1, sec, ded, flags);
-      total += int'(ded);
+      total += int'(double_error ? ded : sec);
     end
     traffic_on = 1'b0;
     own_repeat = 1'b0;
     drain();
     snapshot(1'b1, sec, ded, flags);
-    total += int'(ded);
-    if (total != ded_responses - start)
-      fail($sformatf("snapshots with clear under traffic add up to %0d double-bit errors, %0d answered", total,
-                     ded_responses - start));
-    $display("snapshots under traffic: %0d double-bit errors counted across 5 snapshots", total);
+    total += int'(double_error ? ded : sec);
+    answered = (double_error ? ded_responses : responses_checked) - start;
+    if (total != answered)
+      fail($sformatf("snapshots with clear under traffic add up to %0d %s lookups, %0d answered", total, kind,
+                     answered));
+    $display("snapshots under traffic: %0d %s lookups counted across 5 snapshots", total, kind);
     sec_expected = 0;
     ded_expected = 0;
     flag_expected = 1'b0;
+    restore(0);
+  endtask
+
+  // counters saturate at 65535
+  task automatic counters_saturate();
+    logic [31:0] sec;
+    logic [31:0] ded;
+    logic [31:0] flags;
+    int start;
+    wait_core_cycles(LATENCY + 4);
+    snapshot(1'b1, sec, ded, flags);
+    write_word(0, path_address[0], path_data[0], inject_value(0, 1'b1, 0, 1'b0));
+    own_request = {1'b1, OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000};
+    own_expected = own_response(OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000);
+    start = responses_checked;
+    own_repeat = 1'b1;
+    traffic_on = 1'b1;
+    wait (responses_checked >= start + 65540);
+    traffic_on = 1'b0;
+    own_repeat = 1'b0;
+    drain();
+
+    poison(0);
+    own_expected = error_response(16'h0000);
+    start = ded_responses;
+    own_repeat = 1'b1;
+    traffic_on = 1'b1;
+    wait (ded_responses >= start + 65540);
+    traffic_on = 1'b0;
+    own_repeat = 1'b0;
+    drain();
+    sec_expected = 65535;
+    check_counters(1'b1, "saturated counters");
     restore(0);
   endtask
 
@@ -1752,7 +1816,13 @@ module farad_mle_tb;
     check_counters(1'b1, "bench injections, with clear");
     own_unread_words();
     check_counters(1'b1, "unread words");
-    counters_under_traffic();
+    own_entry_errors();
+    check_counters(1'b1, "winning entries");
+
+    // snapshots under traffic, saturation
+    counters_under_traffic(1'b0);
+    counters_under_traffic(1'b1);
+    counters_saturate();
     control_write(IRQ_ENABLE, 32'h0);
   endtask
 
