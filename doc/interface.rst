@@ -59,6 +59,12 @@ dropped. Responses due in the first three cycles after ``rst_n`` falls may or
 may not appear, and no later response appears for a request accepted before
 the reset.
 
+With ``scan_mode`` high and ``scan_en`` low the block works as in functional
+mode, except that ``rst_n`` reaches the core without its synchronizer. Every
+request sampled at edge 1 or later is then accepted, and a request sampled
+while ``rst_n`` is low may or may not be answered. Responses in flight at the
+fall follow the rule above.
+
 Control port
 ------------
 

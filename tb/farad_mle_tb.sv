@@ -570,12 +570,12 @@ module farad_mle_tb;
       longest_valid_run = valid_run;
     if (valid_run == 128)
       fail("bench drove 128 valid slots in a row");
-    if (!rst_n_next)
+    if (!rst_n_next && !scan_mode)
       return;
     due_valid[slot] = 1'b1;
     due_edge[slot] = sample + LATENCY;
     due_response[slot] = expectation;
-    due_optional[slot] = since >= 1 && since <= 3;
+    due_optional[slot] = scan_mode ? !rst_n_next : since >= 1 && since < first_accepted_edge();
     due_kind[slot] = kind;
     due_line[slot] = line;
     if (!due_optional[slot]) begin
@@ -666,12 +666,17 @@ module farad_mle_tb;
     stream_limit = 1 << 30;
   endtask
 
+  // first edge accepted after rst_n rises
+  function automatic int first_accepted_edge();
+    return scan_mode ? 1 : 4;
+  endfunction
+
   task automatic drive_slot();
     longint since = core_edge + 1 - reset_rise_edge;
-    if (quiet_after_reset && rst_n_next && since == 4 && traffic_on && file_traffic)
+    if (quiet_after_reset && rst_n_next && since == first_accepted_edge() && traffic_on && file_traffic)
       while (!line_valid[stream_line] && stream_line < request_count - 1)
         stream_line++;
-    if (quiet_after_reset && rst_n_next && since >= 1 && since <= 3) begin
+    if (quiet_after_reset && rst_n_next && since >= 1 && since < first_accepted_edge()) begin
       drive_idle(1'b0);
     end else if (token_request && rst_n_next) begin
       drive_idle(1'b0);
@@ -2010,9 +2015,13 @@ module farad_mle_tb;
     traffic_on = 1'b1;
     wait_core_cycles(300);
 
-    // short reset
+    // short resets
     core_reset_pulse(6);
     wait_core_cycles(200);
+    core_reset_pulse(1);
+    wait_core_cycles(100);
+    core_reset_pulse(2);
+    wait_core_cycles(100);
 
     // first request at edge 4, read-back held off
     quiet_after_reset = 1'b1;
@@ -2052,6 +2061,18 @@ module farad_mle_tb;
     check_held_by_reset("command");
     expect_command_end(1'b0, "snapshot issued during the core reset");
     wait_core_cycles(200);
+
+    // scan mode, reset synchronizer bypassed
+    align_control_drive();
+    scan_mode = 1'b1;
+    wait_core_cycles(200);
+    quiet_after_reset = 1'b1;
+    core_reset_pulse(8);
+    wait_core_cycles(200);
+    quiet_after_reset = 1'b0;
+    align_control_drive();
+    scan_mode = 1'b0;
+    wait_core_cycles(100);
 
     // counters cleared, tables kept
     stream_loop = 1'b0;
