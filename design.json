@@ -46,7 +46,8 @@
       "+test=core_reset +phase_ps=3715",
       "+test=core_reset_phases +phase_ps=4128",
       "+test=control_reset_phases +phase_ps=4541",
-      "+test=register_map +phase_ps=617"
+      "+test=register_map +phase_ps=617",
+      "+test=decode +phase_ps=1030"
     ]
   },
   "spec": "doc/plan.rst",

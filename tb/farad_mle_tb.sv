@@ -2521,6 +2521,128 @@ module farad_mle_tb;
     end
   endtask
 
+  // TRIE DECODE
+  localparam logic [7:0] FAN_CHILD_BASE = 8'h40;
+  localparam logic [7:0] FAN_RESULT_BASE = 8'hD0;
+
+  // result of a node for one key: 0 none, 1 a child at the address, 2 a match at the address
+  function automatic int node_decode(input logic [14:0] internal, input logic [15:0] child, input logic [7:0] child_base,
+                                     input logic [7:0] result_base, input logic [3:0] key, input logic last,
+                                     output logic [7:0] address);
+    int p;
+    int rank;
+    address = '0;
+    if (child[key]) begin
+      address = child_base + 8'($countones(child & ((16'd1 << key) - 16'd1)));
+      return last ? 2 : 1;
+    end
+    for (int l = 3; l >= 0; l--) begin
+      p = (1 << l) - 1 + (key >> (4 - l));
+      if (internal[p]) begin
+        rank = $countones(internal & ((15'd1 << p) - 15'd1));
+        address = result_base + 8'(rank);
+        return 2;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] with_chunk(input logic [31:0] address, input int low, input logic [3:0] key);
+    logic [31:0] result = address;
+    result[low +: 4] = key;
+    return result;
+  endfunction
+
+  // Every result word of the fan-out gets its own label, and each label its own entry or (*,G) pointer.
+  task automatic write_fan_results(input logic group_side);
+    logic [7:0] label;
+    logic [43:0] hit;
+    for (int n = 0; n < 32; n++) begin
+      label = 8'h20 + 8'(n);
+      if (group_side) begin
+        write_word(14, FAN_RESULT_BASE + 8'(n), result_word(label, 1'b1, OWN_IIF, 16'h6100 + 16'(n), 1'b0), '0);
+      end else begin
+        write_word(7, FAN_RESULT_BASE + 8'(n), result_word(label, 1'b0, '0, '0, 1'b0), '0);
+        hit = entry(1'b1, label, OWN_GROUP_LABEL, OWN_IIF, 16'h6000 + 16'(n), 1'b0);
+        write_word(15, hash_way0(label, OWN_GROUP_LABEL), bucket_word(hit, '0, '0, '0, 1'b0, '0), '0);
+        write_word(16, hash_way1(label, OWN_GROUP_LABEL), '0, '0);
+      end
+    end
+  endtask
+
+  function automatic response_t fan_response(input logic group_side, input int kind, input logic [7:0] address,
+                                             input logic [15:0] tag);
+    response_t response = miss_expectation(tag);
+    if (kind == 0) begin
+      if (!group_side) begin
+        response.hit_class = 2'(CLASS_STAR);
+        response.rlp = OWN_STAR_RLP;
+        response.action = 2'(PUNT);
+      end
+      return response;
+    end
+    response.hit_class = group_side ? 2'(CLASS_STAR) : 2'(CLASS_SG);
+    response.rlp = (group_side ? 16'h6100 : 16'h6000) + 16'(address - FAN_RESULT_BASE);
+    response.action = 2'(PASS);
+    return response;
+  endfunction
+
+  // Level k of one walker gets a node with the given bitmaps, the chain of the bench path above it, and leaves
+  // below it whose length-0 prefix gives each child its own result. Every key value is then looked up.
+  task automatic fan_out(input logic group_side, input int level, input logic [14:0] internal, input logic [15:0] child);
+    int levels = group_side ? 5 : 6;
+    int table_number = group_side ? 8 + level : level;
+    int low = group_side ? 20 - 4 * level : 24 - 4 * level;
+    logic last = level == levels;
+    logic [7:0] address;
+    logic [31:0] source;
+    logic [31:0] group;
+    int kind;
+    write_word(table_number, path_address[table_number],
+               node_word(internal, child, last ? FAN_RESULT_BASE + 8'h10 : FAN_CHILD_BASE, FAN_RESULT_BASE), '0);
+    for (int key = 0; key < 16; key++) begin
+      kind = node_decode(internal, child, last ? FAN_RESULT_BASE + 8'h10 : FAN_CHILD_BASE, FAN_RESULT_BASE, 4'(key),
+                         last, address);
+      if (kind == 1)
+        address = FAN_RESULT_BASE + 8'h10 + (address - FAN_CHILD_BASE);
+      source = group_side ? OWN_SOURCE_UNMATCHED : with_chunk(OWN_SOURCE, low, 4'(key));
+      group = group_side ? with_chunk(OWN_GROUP, low, 4'(key)) : OWN_GROUP;
+      own_request = {1'b1, source, group, OWN_IIF, own_tag};
+      own_expected = fan_response(group_side, kind, address, own_tag);
+      own_tag = own_tag + 1;
+      own_pending = 1'b1;
+      wait (!own_pending);
+    end
+  endtask
+
+  task automatic decode_walker(input logic group_side);
+    int levels = group_side ? 5 : 6;
+    int first = group_side ? 8 : 0;
+    write_fan_results(group_side);
+    for (int level = 1; level <= levels; level++) begin
+      if (level < levels)
+        for (int n = 0; n < 16; n++)
+          write_word(first + level + 1, FAN_CHILD_BASE + 8'(n), node_word(15'h0001, '0, '0, FAN_RESULT_BASE + 8'h10 + 8'(n)),
+                     '0);
+      fan_out(group_side, level, '0, 16'hFFFF);
+      fan_out(group_side, level, 15'h7FFF, 16'($urandom));
+      fan_out(group_side, level, 15'($urandom), 16'($urandom));
+      fan_out(group_side, level, 15'($urandom), '0);
+      write_word(first + level, path_address[first + level], path_data[first + level], '0);
+    end
+  endtask
+
+  task automatic run_decode();
+    write_own_path(1'b0);
+    own_pair(EFFECT_CLEAN);
+    decode_walker(1'b0);
+    decode_walker(1'b1);
+    drain();
+    write_own_path(1'b0);
+    own_pair(EFFECT_CLEAN);
+    check_counters(1'b0, "trie decode");
+  endtask
+
   // MAIN SEQUENCE
   task automatic start_bench();
     logic [31:0] status;
@@ -2597,6 +2719,8 @@ module farad_mle_tb;
       run_control_reset_phases();
     else if (test_name == "register_map")
       run_register_map();
+    else if (test_name == "decode")
+      run_decode();
     else
       fail({"unknown test ", test_name});
     finish_bench();
