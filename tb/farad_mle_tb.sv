@@ -132,7 +132,7 @@ module farad_mle_tb;
   real core_edge_time = -1.0;
   real control_edge_time = -1.0;
 
-  // Edge times are noted before the clock toggles, so a process woken by the edge always sees its own edge's time.
+  // Edge times are noted before the clock toggles. A process woken by the edge then sees its own edge's time.
   task automatic run_clocks();
     fork
       forever begin
@@ -157,11 +157,12 @@ module farad_mle_tb;
   longint core_edge = 0;
   longint reset_fall_edge = 0;
   longint reset_rise_edge = 0;
+  real    reset_fall_time = 0.0;
   real    reset_rise_time = 0.0;
   int     core_reset_request = 0;
   int     core_reset_remaining = 10;
   int     core_resets = 0;
-  logic   rst_next = 1'b0;
+  logic   rst_n_next = 1'b0;
   logic   response_checks_on = 1'b0;
   int     miss_action = DROP;
   int     miss_action_written = 1;
@@ -301,7 +302,7 @@ module farad_mle_tb;
     return (value & (value - 1)) == 0;
   endfunction
 
-  // XOR of the Hamming positions of the set data bits, which is the check field before the inversion.
+  // check field before inversion
   function automatic logic [8:0] hamming_checks(input int k, input logic [255:0] data);
     logic [8:0] checks = '0;
     int position = 1;
@@ -348,7 +349,7 @@ module farad_mle_tb;
     return {7'd0, flip_b, bit_b[7:0], 7'd0, flip_a, bit_a[7:0]};
   endfunction
 
-  // Stored index of a Hamming position.
+  // stored index of a position
   function automatic int position_index(input int k, input int position);
     int data_index = 0;
     for (int p = 1; p < position; p++)
@@ -359,8 +360,8 @@ module farad_mle_tb;
     return data_index;
   endfunction
 
-  // Data and two flips that store an all-ones word. The all-ones word sits at distance two from exactly
-  // one code word of a full-length extended Hamming code: flip the bit its syndrome names and the parity bit.
+  // The all-ones word is two flips from one code word, found by flipping the bit its syndrome names and the
+  // parity bit, since every code here is a full-length extended Hamming code.
   task automatic all_ones_recipe(input int table_number, output logic [255:0] data, output logic [31:0] inject);
     int k = data_bits(table_number);
     int r = check_bits(table_number);
@@ -387,7 +388,7 @@ module farad_mle_tb;
       fail($sformatf("bench all-ones recipe for table %0d does not give all ones", table_number));
   endtask
 
-  // Check bits 0 and 1 of the code word of zero data are the only ones set.
+  // flips that give the all-zeros word
   function automatic logic [31:0] all_zeros_inject(input int table_number);
     int k = data_bits(table_number);
     return inject_value(k, 1'b1, k + 1, 1'b1);
@@ -501,7 +502,7 @@ module farad_mle_tb;
       due_valid[slot] = 1'b0;
   endtask
 
-  // Responses due in the first three cycles after the fall may appear; later ones must not.
+  // lookups in flight at a core reset
   task automatic cancel_in_flight();
     for (int slot = 0; slot < 64; slot++)
       if (due_valid[slot]) begin
@@ -517,14 +518,15 @@ module farad_mle_tb;
       core_reset_remaining--;
       if (core_reset_remaining == 0) begin
         rst_n <= 1'b1;
-        rst_next = 1'b1;
+        rst_n_next = 1'b1;
         reset_rise_edge = core_edge;
         reset_rise_time = $realtime;
       end
     end else if (core_reset_request > 0) begin
       rst_n <= 1'b0;
-      rst_next = 1'b0;
+      rst_n_next = 1'b0;
       reset_fall_edge = core_edge;
+      reset_fall_time = $realtime;
       core_reset_remaining = core_reset_request;
       core_reset_request = 0;
       core_resets++;
@@ -566,12 +568,14 @@ module farad_mle_tb;
     valid_run++;
     if (valid_run > longest_valid_run)
       longest_valid_run = valid_run;
-    if (!rst_next)
+    if (valid_run == 128)
+      fail("bench drove 128 valid slots in a row");
+    if (!rst_n_next && !scan_mode)
       return;
     due_valid[slot] = 1'b1;
     due_edge[slot] = sample + LATENCY;
     due_response[slot] = expectation;
-    due_optional[slot] = since >= 1 && since <= 3;
+    due_optional[slot] = scan_mode ? !rst_n_next : since >= 1 && since < first_accepted_edge();
     due_kind[slot] = kind;
     due_line[slot] = line;
     if (!due_optional[slot]) begin
@@ -600,7 +604,7 @@ module farad_mle_tb;
     return expectation;
   endfunction
 
-  // A group outside 224/4 reads no bank, so its answer does not depend on any table.
+  // A group outside 224/4 reads no bank, and its answer depends on no table.
   task automatic drive_filler();
     request_t request;
     logic [3:0] top = 4'($urandom_range(0, 14));
@@ -662,14 +666,19 @@ module farad_mle_tb;
     stream_limit = 1 << 30;
   endtask
 
+  // first edge accepted after rst_n rises
+  function automatic int first_accepted_edge();
+    return scan_mode ? 1 : 4;
+  endfunction
+
   task automatic drive_slot();
     longint since = core_edge + 1 - reset_rise_edge;
-    if (quiet_after_reset && rst_next && since == 4 && traffic_on && file_traffic)
+    if (quiet_after_reset && rst_n_next && since == first_accepted_edge() && traffic_on && file_traffic)
       while (!line_valid[stream_line] && stream_line < request_count - 1)
         stream_line++;
-    if (quiet_after_reset && rst_next && since >= 1 && since <= 3) begin
+    if (quiet_after_reset && rst_n_next && since >= 1 && since < first_accepted_edge()) begin
       drive_idle(1'b0);
-    end else if (token_request && rst_next) begin
+    end else if (token_request && rst_n_next) begin
       drive_idle(1'b0);
       token_edge = core_edge + 1;
       token_time = $realtime;
@@ -775,10 +784,11 @@ module farad_mle_tb;
   localparam real DRIVE_DELAY = 1.0;
 
   int  access_limit = 40000;
+  real last_presented_time = 0.0;
   real last_served_time = 0.0;
 
   // Control inputs change a fixed delay after the edge. Verilator shows a nonblocking assignment made by a
-  // thread woken at an edge to the design at that same edge, so driving at the edge would race.
+  // thread woken at an edge to the design at that same edge, and a change at the edge would race the flops.
   task automatic align_control_drive();
     if ($realtime - control_edge_time > DRIVE_DELAY - 0.001 && $realtime - control_edge_time < DRIVE_DELAY + 0.001)
       return;
@@ -794,6 +804,7 @@ module farad_mle_tb;
     ctl_write = write;
     ctl_addr = address;
     ctl_wdata = data;
+    last_presented_time = $realtime;
     edges = 0;
     forever begin
       @(posedge ctl_clk);
@@ -883,7 +894,7 @@ module farad_mle_tb;
     commands_done++;
   endtask
 
-  // The first poll after a command also checks that busy and request are up.
+  // wait for the core to take it
   task automatic wait_core_taken(input string what);
     logic [31:0] status;
     int polls = 0;
@@ -912,7 +923,13 @@ module farad_mle_tb;
     expect_command_end(1'b0, $sformatf("write of table %0d word %h", table_number, address));
   endtask
 
-  // Every slot stays valid until the core has taken the command, so the one idle slot that follows is the token's.
+  // The hold starts at an idle slot, so that the run of valid slots stays within the parser's 127.
+  task automatic start_hold();
+    wait (valid_run == 0);
+    hold_valid = 1'b1;
+  endtask
+
+  // Every slot stays valid until the core has taken the command. The one idle slot that follows is then the token's.
   task automatic place_token(input logic final_write);
     token_final = final_write;
     token_request = 1'b1;
@@ -923,7 +940,7 @@ module farad_mle_tb;
                                   input logic [31:0] inject, input logic final_write);
     string what = $sformatf("write of table %0d word %h", table_number, address);
     stage_word(table_number, address, data, inject);
-    hold_valid = 1'b1;
+    start_hold();
     control_write(COMMAND, OP_WRITE);
     wait_core_taken(what);
     place_token(final_write);
@@ -1208,7 +1225,8 @@ module farad_mle_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // The miss action changes between lookups only, so traffic is drained around each change.
+  // Traffic is drained around each miss-action change, because the interface does not order the command
+  // against lookups in flight.
   task automatic run_stream();
     file_traffic = 1'b1;
     traffic_on = 1'b1;
@@ -1226,7 +1244,7 @@ module farad_mle_tb;
     file_traffic = 1'b0;
   endtask
 
-  // Counters start from zero, and the case's miss action for line 0 is set before its traffic.
+  // counters and first miss action
   task automatic prepare_traffic();
     logic [31:0] sec;
     logic [31:0] ded;
@@ -1337,7 +1355,7 @@ module farad_mle_tb;
     path_data[index] = data;
   endtask
 
-  // Word n of the path is the word of table n that the deep lookup reads; word 19 is an empty group first level.
+  // Word n of the path is the word of table n that the deep lookup reads, and word 19 is an empty group first level.
   task automatic build_own_path(input logic overflow);
     logic [3:0] key;
     logic [43:0] match_way0;
@@ -1433,7 +1451,7 @@ module farad_mle_tb;
       sec_expected++;
   endtask
 
-  // The deep lookup with its own interface and with another one.
+  // deep lookup, both interfaces
   task automatic own_pair(input int effect);
     own_lookup(OWN_SOURCE, OWN_GROUP, OWN_IIF, effect);
     own_lookup(OWN_SOURCE, OWN_GROUP, OWN_IIF ^ 10'h200, effect);
@@ -1462,7 +1480,7 @@ module farad_mle_tb;
     end
   endtask
 
-  // STATUS bit 4 follows the sticky flag through a synchronizer, so it is polled for a short while.
+  // error flag through its synchronizer
   task automatic check_error_flag(input logic value, input string what);
     logic [31:0] status;
     int polls = 0;
@@ -1530,7 +1548,7 @@ module farad_mle_tb;
     check_counters(1'b0, "after the updates");
   endtask
 
-  // A request whose answer differs between two table versions.
+  // request changed by an update
   function automatic int changed_line(input int version);
     for (int line = 0; line < request_count; line++)
       if (line_valid[line] && expected[version][valid_index[line]] != expected[version + 1][valid_index[line]])
@@ -1632,7 +1650,7 @@ module farad_mle_tb;
     own_pair(EFFECT_CLEAN);
   endtask
 
-  // Words that a lookup does not need are not read, so their errors do not reach it.
+  // words a lookup does not read
   task automatic own_unread_words();
     poison(17);
     poison(18);
@@ -1666,43 +1684,108 @@ module farad_mle_tb;
     restore(9);
   endtask
 
-  // Counts split by snapshots with clear under traffic must add up to the errors answered.
-  task automatic counters_under_traffic();
+  // A single-bit error anywhere in the winning entry is corrected. Way 0 wins with its entry 1, and way 1 with
+  // its entry 0 once way 0 holds no match. The second lookup of each pair fails RPF, which shows the punt bit.
+  task automatic own_entry_errors();
+    logic [255:0] way0 = path_data[15];
+    logic [255:0] way1 = path_data[16];
+    for (int b = 0; b < 44; b++) begin
+      write_word(15, path_address[15], path_data[15], inject_value(44 + b, 1'b1, 0, 1'b0));
+      own_pair(EFFECT_CORRECTED);
+    end
+    restore(15);
+
+    way0[87:44] = '0;
+    way1[43:0] = entry(1'b1, OWN_SOURCE_LABEL, OWN_GROUP_LABEL, OWN_IIF, OWN_WAY_RLP, 1'b0);
+    write_word(15, path_address[15], way0, '0);
+    write_word(16, path_address[16], way1, '0);
+    own_pair(EFFECT_CLEAN);
+    for (int b = 0; b < 44; b++) begin
+      write_word(16, path_address[16], way1, inject_value(b, 1'b1, 0, 1'b0));
+      own_pair(EFFECT_CORRECTED);
+    end
+    restore(15);
+    restore(16);
+    own_pair(EFFECT_CLEAN);
+  endtask
+
+  // Counts split by snapshots with clear under traffic must add up to the lookups answered.
+  task automatic counters_under_traffic(input logic double_error);
     logic [31:0] sec;
     logic [31:0] ded;
     logic [31:0] flags;
+    string kind = double_error ? "double-bit" : "single-bit";
     int total = 0;
     int start;
-    poison(0);
+    int answered;
+    if (double_error)
+      poison(0);
+    else
+      write_word(0, path_address[0], path_data[0], inject_value(3, 1'b1, 0, 1'b0));
     own_request = {1'b1, OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000};
-    own_expected = error_response(16'h0000);
+    own_expected = double_error ? error_response(16'h0000) : own_response(OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000);
     wait_core_cycles(LATENCY + 4);
     snapshot(1'b1, sec, ded, flags);
-    start = ded_responses;
+    start = double_error ? ded_responses : responses_checked;
     own_repeat = 1'b1;
     traffic_on = 1'b1;
     for (int n = 0; n < 4; n++) begin
       wait_core_cycles(29 + 7 * n);
       snapshot(1'b1, sec, ded, flags);
-      total += int'(ded);
+      total += int'(double_error ? ded : sec);
     end
     traffic_on = 1'b0;
     own_repeat = 1'b0;
     drain();
     snapshot(1'b1, sec, ded, flags);
-    total += int'(ded);
-    if (total != ded_responses - start)
-      fail($sformatf("snapshots with clear under traffic add up to %0d double-bit errors, %0d answered", total,
-                     ded_responses - start));
-    $display("snapshots under traffic: %0d double-bit errors counted across 5 snapshots", total);
+    total += int'(double_error ? ded : sec);
+    answered = (double_error ? ded_responses : responses_checked) - start;
+    if (total != answered)
+      fail($sformatf("snapshots with clear under traffic add up to %0d %s lookups, %0d answered", total, kind,
+                     answered));
+    $display("snapshots under traffic: %0d %s lookups counted across 5 snapshots", total, kind);
     sec_expected = 0;
     ded_expected = 0;
     flag_expected = 1'b0;
     restore(0);
   endtask
 
+  // counters saturate at 65535
+  task automatic counters_saturate();
+    logic [31:0] sec;
+    logic [31:0] ded;
+    logic [31:0] flags;
+    int start;
+    wait_core_cycles(LATENCY + 4);
+    snapshot(1'b1, sec, ded, flags);
+    write_word(0, path_address[0], path_data[0], inject_value(0, 1'b1, 0, 1'b0));
+    own_request = {1'b1, OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000};
+    own_expected = own_response(OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000);
+    start = responses_checked;
+    own_repeat = 1'b1;
+    traffic_on = 1'b1;
+    wait (responses_checked >= start + 65540);
+    traffic_on = 1'b0;
+    own_repeat = 1'b0;
+    drain();
+
+    poison(0);
+    own_expected = error_response(16'h0000);
+    start = ded_responses;
+    own_repeat = 1'b1;
+    traffic_on = 1'b1;
+    wait (ded_responses >= start + 65540);
+    traffic_on = 1'b0;
+    own_repeat = 1'b0;
+    drain();
+    sec_expected = 65535;
+    check_counters(1'b1, "saturated counters");
+    restore(0);
+  endtask
+
   task automatic run_ecc();
     logic [31:0] value;
+    // case with injected words
     control_write(IRQ_ENABLE, 32'h1);
     load_case("ecc");
     load_case_tables();
@@ -1713,6 +1796,7 @@ module farad_mle_tb;
     run_stream();
     drain();
     check_file_counters("ecc case");
+    // error flag, interrupt and counters
     check_error_flag(1'b1, "after the ecc case");
     control_read(IRQ_STATUS, value);
     if (value[0] !== 1'b1)
@@ -1730,13 +1814,20 @@ module farad_mle_tb;
     if (ctl_irq !== 1'b0)
       fail("ctl_irq high after IRQ_STATUS was cleared");
 
+    // bench injections in every bank
     own_bank_errors();
     check_error_flag(1'b1, "after the bench's injections");
     check_counters(1'b0, "bench injections");
     check_counters(1'b1, "bench injections, with clear");
     own_unread_words();
     check_counters(1'b1, "unread words");
-    counters_under_traffic();
+    own_entry_errors();
+    check_counters(1'b1, "winning entries");
+
+    // snapshots under traffic, saturation
+    counters_under_traffic(1'b0);
+    counters_under_traffic(1'b1);
+    counters_saturate();
     control_write(IRQ_ENABLE, 32'h0);
   endtask
 
@@ -1828,14 +1919,14 @@ module farad_mle_tb;
       fail($sformatf("%s: STATUS bit %0d never became %b", what, number, value));
   endtask
 
-  // Time from a token's slot to the rise of the command-end interrupt, used to aim resets at the late phases.
+  // command-end timing
   task automatic calibrate_command_end();
     logic [31:0] status;
     control_write(IRQ_STATUS, 32'h3);
     control_write(IRQ_ENABLE, 32'h2);
     irq_seen = 1'b0;
     stage_word(1, 8'h40, random_data(1), '0);
-    hold_valid = 1'b1;
+    start_hold();
     control_write(COMMAND, OP_WRITE);
     wait_core_taken("calibration");
     place_token(1'b1);
@@ -1855,7 +1946,7 @@ module farad_mle_tb;
              command_to_acknowledge, command_to_irq);
   endtask
 
-  // STATUS is read back to back until the reset is due, and the last reading names the phase it hit.
+  // STATUS polls until a reset
   task automatic status_until(input real target, output logic [31:0] last);
     logic [31:0] status;
     last = '0;
@@ -1871,8 +1962,7 @@ module farad_mle_tb;
       phase_hits[1]++;
   endtask
 
-  // Late trials are named by the reset's time against the token leaving the pipeline and against the first
-  // STATUS that showed the acknowledge in calibration, with the last STATUS read before the reset.
+  // handshake phase of a late trial
   function automatic string handshake_text(input logic [31:0] status, input int phase, input real delay);
     string window;
     if (phase != PHASE_LATE)
@@ -1902,6 +1992,15 @@ module farad_mle_tb;
   endfunction
 
   // CORE RESET
+  // The access must have been presented while rst_n was low, and served only after it rose.
+  task automatic check_held_by_reset(input string what);
+    if (!rst_n_next || last_served_time <= reset_rise_time)
+      fail({what, " served during the core reset"});
+    else if (last_presented_time <= reset_fall_time || last_presented_time >= reset_rise_time)
+      fail($sformatf("%s presented %0.1f ns after rst_n fell, outside the core reset of %0.1f ns", what,
+                     last_presented_time - reset_fall_time, reset_rise_time - reset_fall_time));
+  endtask
+
   task automatic run_core_reset();
     logic [255:0] held;
     logic [31:0] value;
@@ -1910,20 +2009,26 @@ module farad_mle_tb;
     prepare_traffic();
     set_miss_action(0);
     read_word(record_table[tables_first + 1], record_address[tables_first + 1], held);
+    // traffic with misses passed
     stream_loop = 1'b1;
     file_traffic = 1'b1;
     traffic_on = 1'b1;
     wait_core_cycles(300);
 
+    // short resets
     core_reset_pulse(6);
     wait_core_cycles(200);
+    core_reset_pulse(1);
+    wait_core_cycles(100);
+    core_reset_pulse(2);
+    wait_core_cycles(100);
 
+    // first request at edge 4, read-back held off
     quiet_after_reset = 1'b1;
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_read(READBACK0, value);
-    if (last_served_time <= reset_rise_time)
-      fail("READBACK0 read served during the core reset");
+    check_held_by_reset("READBACK0 read");
     if (value !== held[31:0])
       fail($sformatf("READBACK0 %h after the core reset, %h before", value, held[31:0]));
     wait (core_reset_remaining == 0);
@@ -1931,6 +2036,7 @@ module farad_mle_tb;
     quiet_after_reset = 1'b0;
     wait_core_cycles(200);
 
+    // control-side access served, staging held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_read_at_once(ID, value, "ID during the core reset");
@@ -1938,25 +2044,37 @@ module farad_mle_tb;
     control_write_at_once(IRQ_ENABLE, 32'h0, "IRQ_ENABLE during the core reset");
     control_write(STAGE_DATA0, 32'h600D_F00D);
     stage_shadow[0] = 32'h600D_F00D;
-    if (last_served_time <= reset_rise_time)
-      fail("staging write served during the core reset");
+    check_held_by_reset("staging write");
     wait_core_cycles(200);
 
+    // snapshot register held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_read(SEC_COUNT, value);
-    if (last_served_time <= reset_rise_time)
-      fail("SEC_COUNT read served during the core reset");
+    check_held_by_reset("SEC_COUNT read");
     wait_core_cycles(200);
 
+    // command held off
     core_reset_request = 90;
     wait_status_bit(CORE_RESET, 1'b1, "core reset");
     control_write(COMMAND, OP_SNAPSHOT);
-    if (last_served_time <= reset_rise_time)
-      fail("command served during the core reset");
+    check_held_by_reset("command");
     expect_command_end(1'b0, "snapshot issued during the core reset");
     wait_core_cycles(200);
 
+    // scan mode, reset synchronizer bypassed
+    align_control_drive();
+    scan_mode = 1'b1;
+    wait_core_cycles(200);
+    quiet_after_reset = 1'b1;
+    core_reset_pulse(8);
+    wait_core_cycles(200);
+    quiet_after_reset = 1'b0;
+    align_control_drive();
+    scan_mode = 1'b0;
+    wait_core_cycles(100);
+
+    // counters cleared, tables kept
     stream_loop = 1'b0;
     traffic_on = 1'b0;
     file_traffic = 1'b0;
@@ -1978,12 +2096,13 @@ module farad_mle_tb;
     logic token_placed = 1'b0;
     logic [31:0] seen_status = '0;
     string what = {"core reset ", phase_text(phase, delay)};
+    // old words
     write_word(table_a, address_a, old_a, '0);
     write_word(table_b, address_b, random_data(table_b), '0);
     control_write(IRQ_STATUS, 32'h3);
     stage_word(table_a, address_a, new_a, '0);
-    wait (valid_run == 0);
-    hold_valid = 1'b1;
+    start_hold();
+    // reset in the chosen phase
     case (phase)
       PHASE_REQUEST: begin
         fork
@@ -2012,6 +2131,7 @@ module farad_mle_tb;
     wait (core_reset_remaining == 0);
     hold_valid = 1'b0;
 
+    // next command at once
     stage_word(table_b, address_b, new_b, '0);
     control_read(STATUS, status);
     if (status[BUSY] || status[DONE] === status[ABORTED])
@@ -2025,6 +2145,7 @@ module farad_mle_tb;
     control_write(COMMAND, OP_WRITE);
     expect_command_end(1'b0, {what, ", next command"});
     check_word(table_b, address_b, encode(table_b, new_b), {what, ", next command"});
+    // both words read back
     read_word(table_a, address_a, seen);
     if (seen !== encode(table_a, old_a) && seen !== encode(table_a, new_a))
       fail($sformatf("%s: word neither old nor new: %h", what, seen));
@@ -2051,7 +2172,7 @@ module farad_mle_tb;
   endtask
 
   // CONTROL RESET
-  // A command that the core has taken completes with its own data, so its word ends new. The next command's
+  // A command that the core has taken completes with its own data and its word ends new. The next command's
   // first access is presented at once and is held off until the core is idle.
   task automatic control_reset_trial(input int phase, input real delay, input int table_a, input int address_a,
                                      input int table_b, input int address_b);
@@ -2063,15 +2184,17 @@ module farad_mle_tb;
     logic [31:0] value;
     logic taken = 1'b0;
     logic next_presented = 1'b0;
+    real next_served = 0.0;
     logic [31:0] seen_status = '0;
     int edges;
     string what = {"control reset ", phase_text(phase, delay)};
+    // old words
     write_word(table_a, address_a, old_a, '0);
     write_word(table_b, address_b, random_data(table_b), '0);
     control_write(IRQ_ENABLE, 32'h3);
     stage_word(table_a, address_a, new_a, '0);
-    wait (valid_run == 0);
-    hold_valid = 1'b1;
+    start_hold();
+    // reset in the chosen phase
     case (phase)
       PHASE_REQUEST: begin
         fork
@@ -2101,11 +2224,12 @@ module farad_mle_tb;
             control_reset_pulse(2);
             next_presented = 1'b1;
             stage_register(0, new_b[31:0] ^ 32'h1);
-            if (last_served_time <= token_time)
-              fail($sformatf("%s: staging write served %0.1f ns before the waiting command's slot", what,
-                             token_time - last_served_time));
+            next_served = last_served_time;
           end
         join
+        if (next_served <= token_time)
+          fail($sformatf("%s: staging write served %0.1f ns before the waiting command's slot", what,
+                         token_time - next_served));
         control_read(STATUS, status);
       end
       default: begin
@@ -2131,9 +2255,11 @@ module farad_mle_tb;
     if (value !== '0)
       fail($sformatf("%s: COMMAND %h after the control reset", what, value));
 
+    // next command
     stage_word(table_b, address_b, new_b, '0);
     write_word_exact(table_b, address_b, new_b, '0, 1'b1);
     check_word(table_b, address_b, encode(table_b, new_b), {what, ", next command"});
+    // both words read back
     read_word(table_a, address_a, seen);
     if (seen !== encode(table_a, old_a) && seen !== encode(table_a, new_a))
       fail($sformatf("%s: word neither old nor new: %h", what, seen));
@@ -2184,22 +2310,27 @@ module farad_mle_tb;
       fail($sformatf("%s: ctl_irq %b, expected %b", what, ctl_irq, level));
   endtask
 
-  // Busy is held by keeping every slot valid until a forked token placement, so hold-off can be timed.
+  // command held busy
   task automatic start_held_command(input int table_number, input int address, input logic [255:0] data);
     stage_word(table_number, address, data, '0);
-    hold_valid = 1'b1;
+    start_hold();
     control_write(COMMAND, OP_WRITE);
     wait_core_taken("held command");
   endtask
 
+  // The token's slot follows two samples of the held access, which keeps the run of valid slots short.
   task automatic token_later();
-    wait_core_cycles(40);
+    wait (ctl_req);
+    repeat (2) @(posedge ctl_clk);
     place_token(1'b1);
   endtask
 
   task automatic check_held_off(input string what);
     if (last_served_time <= token_time)
       fail($sformatf("%s served while busy, %0.1f ns before the token's slot", what, token_time - last_served_time));
+    else if (last_presented_time >= token_time)
+      fail($sformatf("%s presented %0.1f ns after the token's slot, not while busy", what,
+                     last_presented_time - token_time));
   endtask
 
   task automatic run_register_map();
@@ -2211,6 +2342,7 @@ module farad_mle_tb;
     logic [255:0] bank_data [0:18];
     int registers [0:10];
 
+    // reset values
     check_register(STATUS, 32'h0, "reset value");
     check_register(COMMAND, 32'h0, "reset value");
     check_register(IRQ_ENABLE, 32'h0, "reset value");
@@ -2219,12 +2351,14 @@ module farad_mle_tb;
     if (ctl_irq !== 1'b0)
       fail("ctl_irq high after reset");
 
+    // every address, idle
     for (int address = 0; address < 256; address++) begin
       control_read_at_once(8'(address), value, "idle read");
       if (!listed(address) && value !== '0)
         fail($sformatf("unlisted register %h reads %h", address, value));
     end
 
+    // read-write registers
     for (int n = 0; n < 11; n++)
       registers[n] = n < 10 ? n : int'(IRQ_ENABLE);
     for (int n = 0; n < 11; n++)
@@ -2235,6 +2369,7 @@ module farad_mle_tb;
       end
     control_write(IRQ_ENABLE, 32'h0);
 
+    // unlisted addresses
     for (int n = 0; n < 10; n++)
       control_write(8'(n), 32'h1357_0000 + n);
     for (int address = 0; address < 256; address++)
@@ -2249,6 +2384,7 @@ module farad_mle_tb;
     check_register(COMMAND, 32'h0, "after unlisted writes");
     stage_known = '0;
 
+    // read-only registers
     read_word(5, 8'h11, word);
     for (int address = STATUS; address <= ID; address++)
       if (address == STATUS || address == ID || (address >= READBACK0 && address <= ERROR_SNAPSHOT)) begin
@@ -2257,6 +2393,7 @@ module farad_mle_tb;
         check_register(8'(address), previous_value, "read-only register after a write");
       end
 
+    // command register
     control_write(COMMAND, 32'hFFFF_FFE3);
     expect_command_end(1'b0, "miss action command with every other bit set");
     miss_action = PUNT;
@@ -2271,6 +2408,7 @@ module farad_mle_tb;
     filler_traffic(60);
     set_miss_action(1);
 
+    // interrupts
     control_write(IRQ_STATUS, 32'h3);
     control_write(IRQ_ENABLE, 32'h0);
     read_word(0, 8'h00, word);
@@ -2290,6 +2428,7 @@ module farad_mle_tb;
     check_irq(1'b0, "command end cleared");
     control_write(IRQ_ENABLE, 32'h0);
 
+    // reads while busy
     traffic_on = 1'b1;
     data = random_data(3);
     write_word(3, 8'h30, data, '0);
@@ -2297,10 +2436,6 @@ module farad_mle_tb;
     start_held_command(3, 8'h30, random_data(3));
     check_register(STATUS, 32'h121, "busy STATUS");
     control_read_at_once(IRQ_ENABLE, value, "IRQ_ENABLE while busy");
-    control_read_at_once(STAGE_DATA0, value, "staging read while busy");
-    control_read_at_once(STAGE_ADDR, value, "staging read while busy");
-    check_register(ID, ID_VALUE, "ID while busy");
-    check_register(8'h20, 32'h0, "unlisted while busy");
     fork
       token_later();
       control_read(READBACK0, value);
@@ -2310,8 +2445,11 @@ module farad_mle_tb;
       fail($sformatf("READBACK0 %h after a write command, expected the earlier read-back %h", value, word[31:0]));
     expect_command_end(1'b0, "held command");
 
+    // staging write while busy
     data = random_data(3);
     start_held_command(3, 8'h31, data);
+    control_read_at_once(STAGE_DATA0, value, "staging read while busy");
+    control_read_at_once(STAGE_ADDR, value, "staging read while busy");
     fork
       token_later();
       control_write(STAGE_DATA0, ~data[31:0]);
@@ -2321,8 +2459,11 @@ module farad_mle_tb;
     expect_command_end(1'b0, "held command");
     check_word(3, 8'h31, encode(3, data), "word of a command whose staging was rewritten while busy");
 
+    // command while busy
     data = random_data(3);
     start_held_command(3, 8'h32, data);
+    check_register(ID, ID_VALUE, "ID while busy");
+    check_register(8'h20, 32'h0, "unlisted while busy");
     fork
       token_later();
       control_write(COMMAND, OP_READBACK);
@@ -2334,6 +2475,7 @@ module farad_mle_tb;
     if (word !== encode(3, data))
       fail($sformatf("read-back issued during a write reads %h, expected %h", word, encode(3, data)));
 
+    // snapshot register while busy
     start_held_command(3, 8'h33, random_data(3));
     fork
       token_later();
@@ -2344,6 +2486,7 @@ module farad_mle_tb;
     traffic_on = 1'b0;
     drain();
 
+    // table numbers without a bank
     for (int t = 0; t < 19; t++) begin
       bank_data[t] = random_data(t);
       write_word(t, 8'h3C, bank_data[t], '0);
@@ -2358,6 +2501,16 @@ module farad_mle_tb;
     for (int t = 0; t < 19; t++)
       check_word(t, 8'h3C, encode(t, bank_data[t]), "after writes to table numbers without a bank");
 
+    // read-back register through writes to every bank
+    read_word(18, 8'h3C, word);
+    for (int t = 0; t < 19; t++)
+      write_word(t, 8'h3C, random_data(t), '0);
+    for (int i = 0; i < 8; i++)
+      control_read(READBACK0 + 8'(i), data[32 * i +: 32]);
+    if (data !== word)
+      fail($sformatf("READBACK changed by write commands: %h, read back %h", data, word));
+
+    // staging bits above the word
     for (int t = 0; t < 19; t++) begin
       for (int i = 0; i < 8; i++)
         data[32 * i +: 32] = $urandom;
@@ -2366,6 +2519,128 @@ module farad_mle_tb;
       write_word(t, 8'h3D, data, '0);
       check_word(t, 8'h3D, encode(t, data), "staging bits above the word");
     end
+  endtask
+
+  // TRIE DECODE
+  localparam logic [7:0] FAN_CHILD_BASE = 8'h40;
+  localparam logic [7:0] FAN_RESULT_BASE = 8'hD0;
+
+  // result of a node for one key: 0 none, 1 a child at the address, 2 a match at the address
+  function automatic int node_decode(input logic [14:0] internal, input logic [15:0] child, input logic [7:0] child_base,
+                                     input logic [7:0] result_base, input logic [3:0] key, input logic last,
+                                     output logic [7:0] address);
+    int p;
+    int rank;
+    address = '0;
+    if (child[key]) begin
+      address = child_base + 8'($countones(child & ((16'd1 << key) - 16'd1)));
+      return last ? 2 : 1;
+    end
+    for (int l = 3; l >= 0; l--) begin
+      p = (1 << l) - 1 + (key >> (4 - l));
+      if (internal[p]) begin
+        rank = $countones(internal & ((15'd1 << p) - 15'd1));
+        address = result_base + 8'(rank);
+        return 2;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] with_chunk(input logic [31:0] address, input int low, input logic [3:0] key);
+    logic [31:0] result = address;
+    result[low +: 4] = key;
+    return result;
+  endfunction
+
+  // Every result word of the fan-out gets its own label, and each label its own entry or (*,G) pointer.
+  task automatic write_fan_results(input logic group_side);
+    logic [7:0] label;
+    logic [43:0] hit;
+    for (int n = 0; n < 32; n++) begin
+      label = 8'h20 + 8'(n);
+      if (group_side) begin
+        write_word(14, FAN_RESULT_BASE + 8'(n), result_word(label, 1'b1, OWN_IIF, 16'h6100 + 16'(n), 1'b0), '0);
+      end else begin
+        write_word(7, FAN_RESULT_BASE + 8'(n), result_word(label, 1'b0, '0, '0, 1'b0), '0);
+        hit = entry(1'b1, label, OWN_GROUP_LABEL, OWN_IIF, 16'h6000 + 16'(n), 1'b0);
+        write_word(15, hash_way0(label, OWN_GROUP_LABEL), bucket_word(hit, '0, '0, '0, 1'b0, '0), '0);
+        write_word(16, hash_way1(label, OWN_GROUP_LABEL), '0, '0);
+      end
+    end
+  endtask
+
+  function automatic response_t fan_response(input logic group_side, input int kind, input logic [7:0] address,
+                                             input logic [15:0] tag);
+    response_t response = miss_expectation(tag);
+    if (kind == 0) begin
+      if (!group_side) begin
+        response.hit_class = 2'(CLASS_STAR);
+        response.rlp = OWN_STAR_RLP;
+        response.action = 2'(PUNT);
+      end
+      return response;
+    end
+    response.hit_class = group_side ? 2'(CLASS_STAR) : 2'(CLASS_SG);
+    response.rlp = (group_side ? 16'h6100 : 16'h6000) + 16'(address - FAN_RESULT_BASE);
+    response.action = 2'(PASS);
+    return response;
+  endfunction
+
+  // Level k of one walker gets a node with the given bitmaps, the chain of the bench path above it, and leaves
+  // below it whose length-0 prefix gives each child its own result. Every key value is then looked up.
+  task automatic fan_out(input logic group_side, input int level, input logic [14:0] internal, input logic [15:0] child);
+    int levels = group_side ? 5 : 6;
+    int table_number = group_side ? 8 + level : level;
+    int low = group_side ? 20 - 4 * level : 24 - 4 * level;
+    logic last = level == levels;
+    logic [7:0] address;
+    logic [31:0] source;
+    logic [31:0] group;
+    int kind;
+    write_word(table_number, path_address[table_number],
+               node_word(internal, child, last ? FAN_RESULT_BASE + 8'h10 : FAN_CHILD_BASE, FAN_RESULT_BASE), '0);
+    for (int key = 0; key < 16; key++) begin
+      kind = node_decode(internal, child, last ? FAN_RESULT_BASE + 8'h10 : FAN_CHILD_BASE, FAN_RESULT_BASE, 4'(key),
+                         last, address);
+      if (kind == 1)
+        address = FAN_RESULT_BASE + 8'h10 + (address - FAN_CHILD_BASE);
+      source = group_side ? OWN_SOURCE_UNMATCHED : with_chunk(OWN_SOURCE, low, 4'(key));
+      group = group_side ? with_chunk(OWN_GROUP, low, 4'(key)) : OWN_GROUP;
+      own_request = {1'b1, source, group, OWN_IIF, own_tag};
+      own_expected = fan_response(group_side, kind, address, own_tag);
+      own_tag = own_tag + 1;
+      own_pending = 1'b1;
+      wait (!own_pending);
+    end
+  endtask
+
+  task automatic decode_walker(input logic group_side);
+    int levels = group_side ? 5 : 6;
+    int first = group_side ? 8 : 0;
+    write_fan_results(group_side);
+    for (int level = 1; level <= levels; level++) begin
+      if (level < levels)
+        for (int n = 0; n < 16; n++)
+          write_word(first + level + 1, FAN_CHILD_BASE + 8'(n), node_word(15'h0001, '0, '0, FAN_RESULT_BASE + 8'h10 + 8'(n)),
+                     '0);
+      fan_out(group_side, level, '0, 16'hFFFF);
+      fan_out(group_side, level, 15'h7FFF, 16'($urandom));
+      fan_out(group_side, level, 15'($urandom), 16'($urandom));
+      fan_out(group_side, level, 15'($urandom), '0);
+      write_word(first + level, path_address[first + level], path_data[first + level], '0);
+    end
+  endtask
+
+  task automatic run_decode();
+    write_own_path(1'b0);
+    own_pair(EFFECT_CLEAN);
+    decode_walker(1'b0);
+    decode_walker(1'b1);
+    drain();
+    write_own_path(1'b0);
+    own_pair(EFFECT_CLEAN);
+    check_counters(1'b0, "trie decode");
   endtask
 
   // MAIN SEQUENCE
@@ -2400,7 +2675,7 @@ module farad_mle_tb;
     #(DRIVE_DELAY);
     ctl_rst_n = 1'b1;
     repeat (4) @(posedge ctl_clk);
-    wait (rst_next);
+    wait (rst_n_next);
     wait_not_busy(status);
   endtask
 
@@ -2444,6 +2719,8 @@ module farad_mle_tb;
       run_control_reset_phases();
     else if (test_name == "register_map")
       run_register_map();
+    else if (test_name == "decode")
+      run_decode();
     else
       fail({"unknown test ", test_name});
     finish_bench();
