@@ -105,10 +105,11 @@ ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
 # REPAIR AFTER ROUTING
 # Extracted parasitics are exact for sign-off's rules, so the slew and
-# capacitance limits keep only 5% spare there. Three rounds leave room for a
-# repair that moves a neighbour's timing.
+# capacitance limits keep only 5% spare there. A round routes the whole block
+# again (about 50 minutes), so one round is run and the next extraction only
+# checks it.
 POST_REPAIR_MARGIN = 5
-POST_ROUTE_ROUNDS = 3
+POST_ROUTE_ROUNDS = 1
 
 # FILL
 # Every flavour gets its own fill, since a gap next to an RVT cell takes RVT fill.

@@ -35,7 +35,7 @@ if {$clean || $round > $::env(POST_ROUTE_ROUNDS)} {
 # REPAIR
 # Repairs run on the extracted parasitics of every net they leave alone.
 # Cells already placed are locked while the new and resized ones are
-# legalized, so that only their own nets need new wires.
+# legalized, so that the rest of the placement stays as it was routed.
 proc net_pins {net} {
   return [lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]]
 }
@@ -77,37 +77,24 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 
 # NEW WIRES
-# A net gets new wires when its pins changed, or when one of its cells is new,
-# resized or moved.
-set nets {}
+# Routing only the changed nets stopped in the third pass on scan inputs of
+# cells that were not touched (DRT-1231, a pin without access point). Every
+# signal wire is therefore removed and the block is routed again from its
+# guides, which the changed nets have from the incremental global route.
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set nets $name $net
+    incr changed_nets
   }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    dict set changed $name 1
-  }
-}
-foreach name [dict keys $changed] {
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 set file [open $reports/5_2_post_rounds.txt a]
-puts $file [format "round %d, repair: %d cells new or resized, %d nets rewired" $round [dict size $changed] [dict size $nets]]
+puts $file [format "round %d, repair: %d cells new or resized, %d nets changed, every signal net routed again" \
+  $round [dict size $changed] $changed_nets]
 close $file
 
 # FILL AND ROUTE
