@@ -17,9 +17,12 @@ export MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MAX_WIRE CTS_LEAF_BUFFE
 export POST_ROUTE_ROUNDS POST_REPAIR_MARGIN
 
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+# Synthesis reads only the top, the files and the include folders of
+# design.json, so a change to its bench runs rebuilds nothing.
+DESIGN_SYNTH = $(shell python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print(" ".join([d["top"]] + d["inc"] + d["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc) $(FLOW_SDC)
 
-SYNTH_SETTINGS = ENTRIES_PER_BUCKET CLOCK_PERIOD VT_LIST DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF \
+SYNTH_SETTINGS = DESIGN_SYNTH ENTRIES_PER_BUCKET CLOCK_PERIOD VT_LIST DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF \
   TIEHI_CELL TIELO_CELL BUFFER_CELL MACRO_MASTERS
 FLOORPLAN_SETTINGS = CLOCK_PERIOD FLOW_SDC CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PAIR_CHANNEL WAY_CHANNEL \
   MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
@@ -54,7 +57,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(SYNTH_SETTINGS))
+	$(call stamp,flow/synth.tcl $(RTL_FILES),$(SYNTH_SETTINGS))
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,flow/floorplan.tcl flow/open.tcl $(SDC_FILES) $<,$(FLOORPLAN_SETTINGS))
