@@ -11,6 +11,17 @@ if {![design_is_routed]} {
   utl::error FLW 90 "some nets are not routed"
 }
 
+# NAMES
+# The tree stage gave each split clock leaf's new buffer and its output net the
+# same name, which Verilog and SPEF readers refuse. Such a net takes a suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set name [$net getName]
+    $net rename ${name}_net
+    utl::info FLW 91 "net $name renamed ${name}_net, since an instance has its name"
+  }
+}
+
 # OUTPUTS
 # Nothing is extracted in this session, since extraction drops the router's
 # patches from the database. The netlist leaves out fill, decap and taps.
