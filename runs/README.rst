@@ -123,6 +123,30 @@ scripts.
      - 0
      - 5,671
 
+   * - route-3
+     - 92b6c97
+     - GDS, sign-off
+     - 840
+     - +9.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,757 (40,043 cells)
+   * - route-3
+     - 92b6c97
+     - GDS
+     - 806
+     - -24.7
+     - -6,099
+     - +7.8
+     - 0
+     - 0
+     - 5,757
+
+Route-3's figures are the flow's own reports with extracted parasitics;
+the sign-off figures are in its record.
+
 Records of the runs that decided something:
 
 - ``place-trial.rst``: the trial netlist through placement, the two RTL
@@ -130,3 +154,5 @@ Records of the runs that decided something:
   806 ps.
 - ``route-pass1.rst``: the first pass to GDS and its full sign-off run.
 - ``route-pass2.rst``: the second pass, with setup met at 840 ps.
+- ``route-pass3.rst``: the third pass, rebuilt from an empty build folder,
+  with the repair after routing and the Vt stage.
