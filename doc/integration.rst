@@ -37,9 +37,12 @@ Clocks and resets
   the two.
 - ``rst_n`` and ``ctl_rst_n`` are asynchronous, active low, and pass a
   two-flop synchronizer each. Either may be applied alone. A request is
-  accepted from the fourth ``clk`` edge after ``rst_n`` rises.
+  accepted from the fourth ``clk`` edge after ``rst_n`` rises, and a
+  control access from the fourth ``ctl_clk`` edge after ``ctl_rst_n``
+  rises.
 - In test mode ``scan_mode`` bypasses both reset synchronizers and
-  ``scan_en`` selects the scan inputs. Both clocks then run at 10 ns.
+  ``scan_en`` selects the scan inputs. Both clocks then run at 10 ns, and
+  ``scan_en`` is timed as an input with the shift mode's port budget.
 
 Port timing
 -----------

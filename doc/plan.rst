@@ -434,3 +434,14 @@ The requirements estimate about 50,000 cells. We correct that estimate to
 the measured size at ``ENTRIES_PER_BUCKET`` = 4, the largest accepted value:
 29,831 synthesized and 39,466 placed cells in run route-2. Nothing was
 padded and nothing was cut to move the count toward the estimate.
+
+Netlist freeze
+--------------
+
+The base revision is signed off on the route-3 database, built by the flow
+of commit 5900bd6 and signed off at commit 3ed4760. That database and its
+netlist are the frozen base of the timing ECO. The ECO keeps the function,
+the 26-cycle latency, the pins, the floorplan, the macro placement and the
+clock tree, and changes only sizes, Vt flavours, buffering, pin swaps and
+local moves, at most 3% of the base's standard cells added or moved in a
+round.
