@@ -1,19 +1,19 @@
-include = "signoff/farad_mle.limits.toml"
+include = ["signoff/farad_mle.limits.toml", "signoff/farad_mle.$variant.toml"]
 name = "farad_mle-$variant"
-design = "design.json"
+design = "$design"
 
 [vars]
 variant = "base"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$synth"
+odb = "$odb"
+gds = "$gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/farad_mle.func.sdc"]
-vars = { CLOCK_PERIOD = "840" }
+vars = { CLOCK_PERIOD = "$period" }
 
 [[mode]]
 name = "shift"
