@@ -221,6 +221,7 @@ signoff: handoff
 
 # OWN CHECKS
 include checks/checks.mk
+include checks/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The function group and the early run on the placed database. Placement

@@ -1,0 +1,152 @@
+# Including this file must not change the default goal of the including makefile.
+goal_before_eco := $(.DEFAULT_GOAL)
+
+ECO = build/eco
+ECO_BASE ?= $(BUILD_DIR)
+ECO_FROZEN = $(ECO)/frozen
+ECO_FROZEN_FILES = 6_final.odb 6_final.def 6_final.v 6_final.gds 1_synth.v
+ECO_STAMPS = $(ECO)/stamps
+ECO_LOGS = $(ECO)/logs
+ECO_REPORTS = $(ECO)/reports
+ECO_PERIOD = 806
+ECO_THREADS = 4
+ECO_OPENROAD = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
+ECO_ENV = BUILD_DIR=$(ECO) THREADS=$(ECO_THREADS) CLOCK_PERIOD=$(ECO_PERIOD)
+ECO_SETTINGS = ECO_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+  SETUP_MARGIN FILL_CELLS VT_LIST
+
+# Round N reads the database of the round before it, and round 0 is the frozen base.
+ECO_ROUNDS = 1
+ECO_LAST = $(lastword $(ECO_ROUNDS))
+eco_database = $(if $(filter 0,$(1)),$(ECO_FROZEN)/6_final,$(ECO)/round_$(1))
+eco_upstream = $(if $(filter 0,$(1)),$(ECO_FROZEN)/SHA256SUMS,$(ECO_STAMPS)/round_$(1).sha)
+
+.PHONY: eco-freeze eco-rounds eco-finish eco-signoff eco-test $(addprefix eco-round-,$(ECO_ROUNDS))
+
+# ECO STAMPS
+# The same content stamps as the stages of the base, kept in the ECO's folder.
+define eco_stamp
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO)/scratch $(ECO)/parasitics
+	@{ sha256sum $(1) | cut -d' ' -f1; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# FROZEN BASE
+# The hash file is the stamp of the frozen base. The files are copied again
+# only when the base's content changes, and every copy is checked against it.
+eco-freeze: $(ECO_FROZEN)/SHA256SUMS
+
+$(ECO_FROZEN)/SHA256SUMS: FORCE
+	@mkdir -p $(ECO_FROZEN)
+	cd $(ECO_BASE) && sha256sum $(ECO_FROZEN_FILES) > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  for file in $(ECO_FROZEN_FILES); do cp $(ECO_BASE)/$$file $(ECO_FROZEN)/$$file || exit 1; done; \
+	  mv $@.new $@; echo "frozen base copied from $(ECO_BASE)"; \
+	fi
+	cd $(ECO_FROZEN) && sha256sum --check --quiet SHA256SUMS
+
+$(addprefix $(ECO_FROZEN)/,$(ECO_FROZEN_FILES)): $(ECO_FROZEN)/SHA256SUMS
+
+# The design as sign-off reads it for the ECO: the core clock at the ECO period.
+$(ECO)/design.json: FORCE
+	@mkdir -p $(ECO)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); clock = design["clocks"][0]; \
+	  assert clock["port"] == "clk", clock; clock.update(period_ns=int(sys.argv[2]) / 1000, target_ns=int(sys.argv[2]) / 1000); \
+	  open(sys.argv[3], "w").write(json.dumps(design, indent=2) + "\n")' $(DESIGN_JSON) $(ECO_PERIOD) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# PARASITICS AND TIMING
+# Each database is extracted once. Its SPEF feeds the next round's repair and
+# this database's own timing at the ECO period.
+define eco_timing
+$(ECO_STAMPS)/round_$(1)_timing.sha: $(call eco_upstream,$(1)) FORCE
+	$$(call eco_stamp,flow/extract.tcl flow/eco/timing.tcl flow/open.tcl $(SDC_FILES) $$<,FLOW_SDC ECO_PERIOD STAGE_CORNERS)
+
+$(ECO)/parasitics/round_$(1).spef: $(ECO_STAMPS)/round_$(1)_timing.sha | $(call eco_database,$(1)).odb
+	POST_INPUT=$(call eco_database,$(1)).odb POST_SPEF=$$@ $(ECO_ENV) \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1)_extract.log flow/extract.tcl >/dev/null
+
+$(ECO_REPORTS)/round_$(1)_timing.txt: $(ECO)/parasitics/round_$(1).spef
+	ECO_DATABASE=$(call eco_database,$(1)).odb ECO_SPEF=$$< ECO_REPORT=$$@ CORNERS="$(STAGE_CORNERS)" $(ECO_ENV) \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1)_timing.log flow/eco/timing.tcl >/dev/null
+endef
+
+# ROUNDS
+# A round's checks leave their reports in the reports folder, and a stamp
+# ending in .ok only when they pass, so a failed check runs again next time.
+define eco_round
+$(ECO_STAMPS)/round_$(1).sha: $(call eco_upstream,$(2)) FORCE
+	$$(call eco_stamp,flow/eco/round_$(1).tcl flow/open.tcl $(SDC_FILES) $$<,$(ECO_SETTINGS))
+
+$(ECO)/round_$(1).odb: $(ECO_STAMPS)/round_$(1).sha | $(call eco_database,$(2)).odb $(ECO)/parasitics/round_$(2).spef
+	ECO_INPUT=$(call eco_database,$(2)).odb ECO_SPEF=$(ECO)/parasitics/round_$(2).spef ECO_OUTPUT=$(ECO)/round_$(1) \
+	  CORNERS="$(STAGE_CORNERS)" $(ECO_ENV) $(TIMED) $(ECO_LOGS)/round_$(1).time \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1).log flow/eco/round_$(1).tcl >/dev/null
+
+$(ECO)/round_$(1).def $(ECO)/round_$(1).v: $(ECO)/round_$(1).odb
+
+$(ECO_STAMPS)/round_$(1)_changes.ok: $(ECO_STAMPS)/round_$(1).sha checks/eco_changes.py | $(ECO)/round_$(1).def
+	python3 checks/eco_changes.py --base $(ECO_FROZEN)/6_final.def --previous $(call eco_database,$(2)).def \
+	  --round $(ECO)/round_$(1).def --report $(ECO_REPORTS)/round_$(1)_changes.txt --macros $(MACRO_MASTERS)
+	touch $$@
+
+$(ECO_STAMPS)/round_$(1)_slvt.ok: $(ECO_STAMPS)/round_$(1).sha checks/slvt_share.tcl | $(ECO)/round_$(1).odb
+	CHECK_ODB=$(ECO)/round_$(1).odb CHECK_REPORT=$(ECO_REPORTS)/round_$(1)_slvt.txt \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1)_slvt.log checks/slvt_share.tcl >/dev/null
+	touch $$@
+
+# Sign-off's own equivalence check, with the round's database as the final
+# layout and the frozen base's netlist in place of the synthesized one.
+$(ECO_STAMPS)/round_$(1)_equiv.ok: $(ECO_STAMPS)/round_$(1).sha $(ECO)/design.json | $(ECO)/round_$(1).odb
+	signoff run signoff/farad_mle.toml -D variant=eco -D synth=$(ECO_FROZEN)/6_final.v -D odb=$(ECO)/round_$(1).odb \
+	  --only equiv --out $(ECO)/equiv/round_$(1) -j $(ECO_THREADS) > $(ECO_REPORTS)/round_$(1)_equiv.txt 2>&1; \
+	  status=$$$$?; cat $(ECO_REPORTS)/round_$(1)_equiv.txt; exit $$$$status
+	touch $$@
+
+eco-round-$(1): $(ECO_STAMPS)/round_$(1)_changes.ok $(ECO_STAMPS)/round_$(1)_slvt.ok \
+  $(ECO_STAMPS)/round_$(1)_equiv.ok $(ECO_REPORTS)/round_$(1)_timing.txt
+	@cat $(ECO_REPORTS)/round_$(1)_changes.txt $(ECO_REPORTS)/round_$(1)_slvt.txt $(ECO_REPORTS)/round_$(1)_timing.txt
+endef
+
+$(foreach step,0 $(ECO_ROUNDS),$(eval $(call eco_timing,$(step))))
+$(foreach pair,$(filter-out :%,$(join $(ECO_ROUNDS),$(addprefix :,0 $(ECO_ROUNDS)))),\
+  $(eval $(call eco_round,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+eco-rounds: $(addprefix eco-round-,$(ECO_ROUNDS))
+
+# FINISH
+# The last round's database becomes the ECO's final view, streamed as the base's is.
+eco-finish: $(ECO)/6_final.gds $(ECO)/design.json
+
+$(ECO_STAMPS)/finish.sha: $(ECO_STAMPS)/round_$(ECO_LAST).sha FORCE
+	$(call eco_stamp,flow/gds.py $<,VT_LIST MACRO_MASTERS)
+
+$(ECO)/6_final.gds: $(ECO_STAMPS)/finish.sha | eco-rounds
+	cp $(ECO)/round_$(ECO_LAST).odb $(ECO)/6_final.odb
+	cp $(ECO)/round_$(ECO_LAST).def $(ECO)/6_final.def
+	cp $(ECO)/round_$(ECO_LAST).v $(ECO)/6_final.v
+	BUILD_DIR=$(ECO) $(TIMED) $(ECO_LOGS)/6_gds.time klayout -zz -r flow/gds.py > $(ECO_LOGS)/6_gds.log 2>&1
+
+$(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.gds
+
+eco-signoff: eco-finish
+	signoff run signoff/farad_mle.toml -D variant=eco -j $(THREADS)
+
+# CHANGE COUNT ON A BAD INPUT
+# A round that moves 4% of the cells must fail the count, and so must a
+# COMPONENTS line that the script cannot read, while a 2% round passes.
+ECO_TEST = $(ECO)/test
+eco-test:
+	@mkdir -p $(ECO_TEST)
+	python3 tests/cases/eco_changes/make_defs.py $(ECO_TEST)
+	python3 checks/eco_changes.py --base $(ECO_TEST)/base.def --previous $(ECO_TEST)/base.def \
+	  --round $(ECO_TEST)/moved_2.def --report $(ECO_TEST)/moved_2.txt --macros fakeram7_256x32
+	python3 checks/eco_changes.py --base $(ECO_TEST)/base.def --previous $(ECO_TEST)/base.def \
+	  --round $(ECO_TEST)/moved_4.def --report $(ECO_TEST)/moved_4.txt --macros fakeram7_256x32; \
+	  test $$? -eq 1 || { echo "eco-test: 4% moved was not failed by the bound"; exit 1; }
+	python3 checks/eco_changes.py --base $(ECO_TEST)/base.def --previous $(ECO_TEST)/base.def \
+	  --round $(ECO_TEST)/unreadable.def --report $(ECO_TEST)/unreadable.txt --macros fakeram7_256x32; \
+	  test $$? -eq 2 || { echo "eco-test: an unreadable line was not failed"; exit 1; }
+	@echo "eco-test: 2% moved passed, 4% moved and an unreadable line failed, as they must"
+
+.DEFAULT_GOAL := $(goal_before_eco)
