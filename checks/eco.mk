@@ -74,6 +74,7 @@ endef
 # ROUNDS
 # A round's checks leave their reports in the reports folder, and a stamp
 # ending in .ok only when they pass, so a failed check runs again next time.
+# The round's timing at the ECO period is reported beside them.
 define eco_round
 $(ECO_STAMPS)/round_$(1).sha: $(call eco_upstream,$(2)) FORCE
 	$$(call eco_stamp,flow/eco/round_$(1).tcl flow/open.tcl $(SDC_FILES) $$<,$(ECO_SETTINGS))
@@ -85,26 +86,29 @@ $(ECO)/round_$(1).odb: $(ECO_STAMPS)/round_$(1).sha | $(call eco_database,$(2)).
 
 $(ECO)/round_$(1).def $(ECO)/round_$(1).v: $(ECO)/round_$(1).odb
 
-$(ECO_STAMPS)/round_$(1)_changes.ok: $(ECO_STAMPS)/round_$(1).sha checks/eco_changes.py | $(ECO)/round_$(1).def
+$(ECO_STAMPS)/round_$(1)_checks.sha: $(ECO_STAMPS)/round_$(1).sha FORCE
+	$$(call eco_stamp,checks/eco_changes.py checks/slvt_share.tcl $(wildcard signoff/*.toml) $$<,MACRO_MASTERS ECO_PERIOD)
+
+$(ECO_STAMPS)/round_$(1)_changes.ok: $(ECO_STAMPS)/round_$(1)_checks.sha | $(ECO)/round_$(1).def
 	python3 checks/eco_changes.py --base $(ECO_FROZEN)/6_final.def --previous $(call eco_database,$(2)).def \
 	  --round $(ECO)/round_$(1).def --report $(ECO_REPORTS)/round_$(1)_changes.txt --macros $(MACRO_MASTERS)
 	touch $$@
 
-$(ECO_STAMPS)/round_$(1)_slvt.ok: $(ECO_STAMPS)/round_$(1).sha checks/slvt_share.tcl | $(ECO)/round_$(1).odb
+$(ECO_STAMPS)/round_$(1)_slvt.ok: $(ECO_STAMPS)/round_$(1)_checks.sha | $(ECO)/round_$(1).odb
 	CHECK_ODB=$(ECO)/round_$(1).odb CHECK_REPORT=$(ECO_REPORTS)/round_$(1)_slvt.txt \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1)_slvt.log checks/slvt_share.tcl >/dev/null
 	touch $$@
 
-# Sign-off's own equivalence check, with the round's database as the final
-# layout and the frozen base's netlist in place of the synthesized one.
-$(ECO_STAMPS)/round_$(1)_equiv.ok: $(ECO_STAMPS)/round_$(1).sha $(ECO)/design.json | $(ECO)/round_$(1).odb
+# Sign-off's own equivalence and frozen checks, with the round's database as
+# the final layout and the frozen base's netlist in place of the synthesized one.
+$(ECO_STAMPS)/round_$(1)_signoff.ok: $(ECO_STAMPS)/round_$(1)_checks.sha $(ECO)/design.json | $(ECO)/round_$(1).odb
 	signoff run signoff/farad_mle.toml -D variant=eco -D synth=$(ECO_FROZEN)/6_final.v -D odb=$(ECO)/round_$(1).odb \
-	  --only equiv --out $(ECO)/equiv/round_$(1) -j $(ECO_THREADS) > $(ECO_REPORTS)/round_$(1)_equiv.txt 2>&1; \
-	  status=$$$$?; cat $(ECO_REPORTS)/round_$(1)_equiv.txt; exit $$$$status
+	  --only equiv,frozen -v --out $(ECO)/signoff/round_$(1) -j $(ECO_THREADS) > $(ECO_REPORTS)/round_$(1)_signoff.txt 2>&1; \
+	  status=$$$$?; cat $(ECO_REPORTS)/round_$(1)_signoff.txt; exit $$$$status
 	touch $$@
 
 eco-round-$(1): $(ECO_STAMPS)/round_$(1)_changes.ok $(ECO_STAMPS)/round_$(1)_slvt.ok \
-  $(ECO_STAMPS)/round_$(1)_equiv.ok $(ECO_REPORTS)/round_$(1)_timing.txt
+  $(ECO_STAMPS)/round_$(1)_signoff.ok $(ECO_REPORTS)/round_$(1)_timing.txt
 	@cat $(ECO_REPORTS)/round_$(1)_changes.txt $(ECO_REPORTS)/round_$(1)_slvt.txt $(ECO_REPORTS)/round_$(1)_timing.txt
 endef
 
