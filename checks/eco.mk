@@ -21,7 +21,7 @@ ECO_LAST = $(lastword $(ECO_ROUNDS))
 eco_database = $(if $(filter 0,$(1)),$(ECO_FROZEN)/6_final,$(ECO)/round_$(1))
 eco_upstream = $(if $(filter 0,$(1)),$(ECO_FROZEN)/SHA256SUMS,$(ECO_STAMPS)/round_$(1).sha)
 
-.PHONY: eco-freeze eco-rounds eco-finish eco-signoff eco-test $(addprefix eco-round-,$(ECO_ROUNDS))
+.PHONY: eco-freeze eco-rounds eco-finish eco-signoff eco-validate eco-test $(addprefix eco-round-,$(ECO_ROUNDS))
 
 # ECO STAMPS
 # The same content stamps as the stages of the base, kept in the ECO's folder.
@@ -135,6 +135,14 @@ $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v: $(ECO)/6_final.gds
 
 eco-signoff: eco-finish
 	signoff run signoff/farad_mle.toml -D variant=eco -j $(THREADS)
+
+# signoff validate takes no -D, so the ECO is read from a copy whose default variant is eco.
+eco-validate:
+	@mkdir -p $(ECO)
+	sed 's/^variant = "base"$$/variant = "eco"/' signoff/farad_mle.toml > $(ECO)/farad_mle.toml
+	grep -q '^variant = "eco"$$' $(ECO)/farad_mle.toml
+	signoff validate $(ECO)/farad_mle.toml
+	signoff validate signoff/farad_mle.toml
 
 # CHANGE COUNT ON A BAD INPUT
 # A round that moves 4% of the cells must fail the count, and so must a
