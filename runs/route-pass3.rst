@@ -120,7 +120,10 @@ empty pending list and ``--record``, gave::
     SIGNOFF PASS farad_mle-base: 28 passed; not applicable: frozen,
         antenna, rebuilt, levels, faults, record
 
-Its main figures (``runs/signoff.csv``):
+A second full run at commit 4fdfe7b, after the configuration moved its
+files and period into variant files, gave SIGNOFF PASS with 29 checks
+passed, the record check among them. Its main figures
+(``runs/signoff.csv``):
 
 =================================== ==========================================
 figure                              sign-off
