@@ -56,8 +56,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,vt_swap"
 
 # Cells already placed are locked while the resized ones are legalized. A Vt
-# swap keeps the footprint and the pin shapes, so such a cell stays locked and
-# keeps its wires.
+# swap keeps the footprint and the pin shapes, so such a cell stays locked.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -80,32 +79,23 @@ global_route -end_incremental
 set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 
 # NEW WIRES
-set nets {}
+# Routing only the changed nets stopped in the second pass on the scan input
+# of a register that no repair touched (DRT-1231, a pin without access point),
+# as the base's repair after routing did. Every signal wire is therefore
+# removed and the block is routed again from its guides. The clock nets keep
+# their wires, and a round that changed a clock net's pins stops here.
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set nets $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    dict set changed $name 1
-  }
-}
-foreach name [dict keys $changed] {
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
+  set rewired [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   if {[$net getSigType] eq "CLOCK"} {
-    utl::error FLW 110 "$round would reroute clock net [$net getName]"
+    if {$rewired} {
+      utl::error FLW 110 "$round changed the pins of clock net $name"
+    }
+    continue
   }
+  incr changed_nets $rewired
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -113,7 +103,8 @@ foreach net [dict values $nets] {
 set file [open $reports/${round}_repair.txt w]
 puts $file [format "%s at %s ps: setup SS %.1f ps before repair (extracted), %.1f ps after (new wires estimated)" \
   $round $::env(CLOCK_PERIOD) $setup_before $setup_after]
-puts $file [format "%d cells new, resized or moved, %d nets rewired" [dict size $changed] [dict size $nets]]
+puts $file [format "%d cells new or resized to another footprint, %d nets changed, every signal net but the clock nets routed again" \
+  [dict size $changed] $changed_nets]
 close $file
 
 # FILL AND ROUTE
