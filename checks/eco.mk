@@ -12,8 +12,16 @@ ECO_PERIOD = 806
 ECO_THREADS = 4
 ECO_OPENROAD = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_ENV = BUILD_DIR=$(ECO) THREADS=$(ECO_THREADS) CLOCK_PERIOD=$(ECO_PERIOD)
+# Round 1 swaps to SLVT every cell of the paths within ECO_VT_MARGIN ps of
+# failing at SS (ECO_VT_PATHS paths an endpoint), and undoes a swap that takes
+# a hold check at FF below ECO_VT_HOLD_MARGIN ps.
+ECO_VT_PASSES = 8
+ECO_VT_PATHS = 4
+ECO_VT_MARGIN = 10
+ECO_VT_HOLD_MARGIN = 5
+export ECO_VT_PASSES ECO_VT_PATHS ECO_VT_MARGIN ECO_VT_HOLD_MARGIN
 ECO_SETTINGS = ECO_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-  SETUP_MARGIN FILL_CELLS VT_LIST
+  SETUP_MARGIN FILL_CELLS VT_LIST ECO_VT_PASSES ECO_VT_PATHS ECO_VT_MARGIN ECO_VT_HOLD_MARGIN
 
 # Round N reads the database of the round before it, and round 0 is the frozen base.
 ECO_ROUNDS = 1
@@ -145,8 +153,9 @@ eco-validate:
 	signoff validate signoff/farad_mle.toml
 
 # CHANGE COUNT ON A BAD INPUT
-# A round that moves 4% of the cells must fail the count, and so must a
-# COMPONENTS line that the script cannot read, while a 2% round passes.
+# A round that moves 4% of the cells must fail the count, and so must a round
+# that moves one clock wire and a COMPONENTS line that the script cannot read,
+# while a 2% round passes.
 ECO_TEST = $(ECO)/test
 eco-test:
 	@mkdir -p $(ECO_TEST)
@@ -159,6 +168,9 @@ eco-test:
 	python3 checks/eco_changes.py --base $(ECO_TEST)/base.def --previous $(ECO_TEST)/base.def \
 	  --round $(ECO_TEST)/unreadable.def --report $(ECO_TEST)/unreadable.txt --macros fakeram7_256x32; \
 	  test $$? -eq 2 || { echo "eco-test: an unreadable line was not failed"; exit 1; }
-	@echo "eco-test: 2% moved passed, 4% moved and an unreadable line failed, as they must"
+	python3 checks/eco_changes.py --base $(ECO_TEST)/base.def --previous $(ECO_TEST)/base.def \
+	  --round $(ECO_TEST)/clock_wire.def --report $(ECO_TEST)/clock_wire.txt --macros fakeram7_256x32; \
+	  test $$? -eq 1 || { echo "eco-test: a moved clock wire was not failed"; exit 1; }
+	@echo "eco-test: 2% moved passed; 4% moved, a moved clock wire and an unreadable line failed, as they must"
 
 .DEFAULT_GOAL := $(goal_before_eco)

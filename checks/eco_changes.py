@@ -106,6 +106,32 @@ def read_components(path, macros):
     return cells, blocks
 
 
+def read_clock_nets(path):
+    """{name: statement} for every net of USE CLOCK in the NETS section, with its pins and wiring."""
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}") from None
+    headers = list(re.finditer(r"^\s*NETS\s+(\d+)\s*;\s*$", text, re.MULTILINE))
+    if len(headers) != 1:
+        raise Unreadable(f"{path}: {len(headers)} NETS sections, one expected")
+    end = re.compile(r"^\s*END\s+NETS\s*$", re.MULTILINE).search(text, headers[0].end())
+    if end is None:
+        raise Unreadable(f"{path}: NETS has no END")
+    statements = [" ".join(part.split()) for part in text[headers[0].end():end.start()].split(";")]
+    statements = [statement for statement in statements if statement]
+    if len(statements) != int(headers[0][1]):
+        raise Unreadable(f"{path}: NETS declares {headers[0][1]} nets and holds {len(statements)}")
+    clocks = {}
+    for statement in statements:
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            raise Unreadable(f"{path}: not a net: {statement[:80]}")
+        if "+ USE CLOCK" in statement:
+            clocks[words[1]] = statement
+    return clocks
+
+
 def compare(reference, now):
     common = reference.keys() & now.keys()
     return {
@@ -117,7 +143,7 @@ def compare(reference, now):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Counts the standard cells that an ECO round changed.")
+    parser = argparse.ArgumentParser(description="Counts the standard cells that an ECO round changed and the clock nets that it rewired.")
     parser.add_argument("--base", type=pathlib.Path, required=True, help="DEF of the frozen base")
     parser.add_argument("--previous", type=pathlib.Path, required=True, help="DEF of the round before")
     parser.add_argument("--round", type=pathlib.Path, required=True, help="DEF of the round")
@@ -130,6 +156,10 @@ def main():
         for path in (arguments.base, arguments.previous, arguments.round):
             if path.resolve() not in read:
                 read[path.resolve()] = read_components(path, set(arguments.macros))
+        base_clocks = read_clock_nets(arguments.base)
+        round_clocks = read_clock_nets(arguments.round)
+        if not base_clocks:
+            raise Unreadable(f"{arguments.base}: no net of USE CLOCK")
     except Unreadable as error:
         print(f"FAIL eco changes: {error}", file=sys.stderr)
         arguments.report.write_text(f"FAIL eco changes: {error}\n")
@@ -145,6 +175,9 @@ def main():
     macros_kept = sum(now_macros.get(name) == value for name, value in base_macros.items())
     macros_passed = macros_kept == len(base_macros) == len(now_macros)
     passed = spent <= bound
+    clocks_changed = sorted(name for name in base_clocks.keys() | round_clocks.keys()
+                            if base_clocks.get(name) != round_clocks.get(name))
+    clocks_passed = not clocks_changed
 
     lines = [
         f"ECO cell changes in {arguments.round}",
@@ -163,11 +196,16 @@ def main():
         f"{'ok  ' if passed else 'FAIL'} round: {spent} added plus moved, at most {bound:.2f}",
         f"{'ok  ' if macros_passed else 'FAIL'} macros: {macros_kept} of {len(base_macros)} with the base's master, "
         f"place and orientation, {len(now_macros)} in the round",
+        f"{'ok  ' if clocks_passed else 'FAIL'} clock nets: {len(clocks_changed)} of {len(base_clocks)} differ from the base "
+        f"in pins or wiring, {len(round_clocks)} in the round",
     ]
+    lines += [f"     {name}" for name in clocks_changed[:20]]
+    if len(clocks_changed) > 20:
+        lines.append(f"     and {len(clocks_changed) - 20} more")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     arguments.report.write_text(text)
-    return 0 if passed and macros_passed else 1
+    return 0 if passed and macros_passed and clocks_passed else 1
 
 
 if __name__ == "__main__":

@@ -1,15 +1,20 @@
 source [file join [file dirname [info script]] .. open.tcl]
 
+# ROUND 1: VT SWAPS
+# At 806 ps the frozen base fails setup at 677 endpoints at SS, worst -24.7 ps.
+# Most of the failing paths run through chains of RVT XNOR and XOR cells: the
+# ECC syndrome trees behind the macros' read data and behind the probe's raw
+# words, and the key compares of the walkers. ASAP7's flavours share one
+# footprint and one pin layout, so this round swaps the cells of every path
+# within ECO_VT_MARGIN of failing to SLVT and changes no wire and no place.
+# A swap that takes a hold check at FF below ECO_VT_HOLD_MARGIN is undone and
+# not tried again. Cells with a clock net on a pin other than a register's
+# clock pin (clock buffers, clock gates) are left alone.
+
 set output $::env(ECO_OUTPUT)
 set round [file tail $output]
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-source $platform/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TAPCELL* FILLER* DECAP*}]
-
-# PARASITICS
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 # The constraints come after it, since the port budgets' reference register
 # is chosen from the timed tree.
@@ -18,109 +23,95 @@ foreach corner $corners {
 }
 read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
+set db [ord::get_db]
+set slow [sta::find_scene SS]
+set fast [sta::find_scene FF]
 
-# CLOCK NETWORK
-# Every cell on a clock net is held, registers and macros too, so that no
-# clock pin moves and no clock wire needs a new route.
-set clock_nets {}
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend clock_nets [sta::find_net [$net getName]]
-  foreach pin [$net getITerms] {
-    dict set clock_cells [[$pin getInst] getName] 1
-  }
-}
-set_dont_touch $clock_nets
-set_dont_touch [lmap name [dict keys $clock_cells] {sta::find_instance $name}]
-puts "held: [llength $clock_nets] clock nets, [dict size $clock_cells] cells on them"
-
-set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-
-# REPAIR
-proc net_pins {net} {
-  return [lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]]
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,vt_swap"
-
-# Cells already placed are locked while the resized ones are legalized. A Vt
-# swap keeps the footprint and the pin shapes, so such a cell stays locked.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    dict set changed $name 1
-  } elseif {[regsub {_(L|R|SL)$} [lindex [dict get $before $name] 0] {}] ne [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
-    dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && ![dict exists $changed $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
-global_route -end_incremental
-set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-
-# NEW WIRES
-# Routing only the changed nets stopped in the second pass on the scan input
-# of a register that no repair touched (DRT-1231, a pin without access point),
-# as the base's repair after routing did. Every signal wire is therefore
-# removed and the block is routed again from its guides. The clock nets keep
-# their wires, and a round that changed a clock net's pins stops here.
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set rewired [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {[$net getSigType] eq "CLOCK"} {
-    if {$rewired} {
-      utl::error FLW 110 "$round changed the pins of clock net $name"
+proc faster {master} {
+  foreach flavour {_ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$flavour $master]} {
+      return [string range $master 0 end-[string length $flavour]]_ASAP7_75t_SL
     }
-    continue
   }
-  incr changed_nets $rewired
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  return ""
 }
-set file [open $reports/${round}_repair.txt w]
-puts $file [format "%s at %s ps: setup SS %.1f ps before repair (extracted), %.1f ps after (new wires estimated)" \
-  $round $::env(CLOCK_PERIOD) $setup_before $setup_after]
-puts $file [format "%d cells new or resized to another footprint, %d nets changed, every signal net but the clock nets routed again" \
-  [dict size $changed] $changed_nets]
-close $file
+proc on_clock_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK" && [[$pin getMTerm] getName] ne "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+proc figures {} {
+  return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene $::slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]]
+}
+proc failing_paths {limit} {
+  set lines {}
+  set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  lappend lines "  [llength $ends] endpoints failing setup at SS; the worst $limit:"
+  foreach path_end [lrange $ends 0 [expr {$limit - 1}]] {
+    lappend lines [format "  %7.1f ps  %s -> %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  return $lines
+}
 
-# FILL AND ROUTE
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies
-detailed_route -output_drc $reports/${round}_drc.rpt -output_maze $build/scratch/${round}_maze.log -verbose 1
-set violations [drt::detailed_route_num_drvs]
-if {![design_is_routed]} {
-  utl::error FLW 111 "$round leaves nets unrouted"
+set report [list "$round at $::env(CLOCK_PERIOD) ps: Vt swaps to SLVT, extracted parasitics of [file tail $::env(ECO_SPEF)]" \
+              "before: [figures]"]
+lappend report {*}[failing_paths 20]
+set swapped {}
+set held {}
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
+                      -endpoint_path_count $::env(ECO_VT_PATHS) -slack_max $::env(ECO_VT_MARGIN)] {
+    foreach inst [path_cells $path_end] {
+      set master [faster [[$inst getMaster] getName]]
+      if {$master eq "" || [dict exists $held [$inst getName]] || [on_clock_net $inst]} continue
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+      $inst swapMaster [$db findMaster $master]
+      incr count
+    }
+  }
+  set undone 0
+  foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_VT_HOLD_MARGIN)] {
+    foreach inst [path_cells $path_end] {
+      if {[dict exists $swapped [$inst getName]]} {
+        $inst swapMaster [$db findMaster [dict get $swapped [$inst getName]]]
+        dict unset swapped [$inst getName]
+        dict set held [$inst getName] 1
+        incr undone
+      }
+    }
+  }
+  lappend report "pass $pass: $count swapped, $undone undone for hold, [figures]"
+  if {!$count} break
 }
-if {$violations} {
-  write_db $build/${round}_violations.odb
-  utl::error FLW 112 "$round ends with $violations routing violations, see ${round}_drc.rpt"
+lappend report "after: [figures]" {*}[failing_paths 20]
+lappend report "cells swapped to SLVT: [dict size $swapped]; no cell added, removed or moved; no wire changed"
+set file [open $reports/${round}_repair.txt w]
+puts $file [join $report \n]
+puts $file "\nswaps:"
+dict for {name master} [lsort -stride 2 $swapped] {
+  puts $file "  $name $master -> [[[$block findInst $name] getMaster] getName]"
 }
+close $file
+puts [join $report \n]
 
 # OUTPUTS
 # The netlist leaves out fill, decap and taps, as the base's does.

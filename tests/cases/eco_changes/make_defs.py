@@ -22,14 +22,27 @@ def base_components():
     return components
 
 
-def write(path, components, broken=None):
+def base_nets():
+    """Two clock nets with their wiring and one signal net."""
+    return [
+        "- clk ( PIN clk ) ( cell_3 CLK ) ( cell_7 CLK ) + USE CLOCK\n"
+        "      + ROUTED M4 ( 1000 1000 ) ( 9000 * ) NEW M5 ( 9000 1000 ) ( * 5000 ) VIA45",
+        "- clknet_1 ( clkbuf_1 Y ) ( cell_11 CLK ) + USE CLOCK\n"
+        "      + ROUTED M4 ( 2000 3000 ) ( 6000 * ) NEW M3 ( 6000 3000 ) VIA34",
+        "- net_5 ( cell_5 Y ) ( cell_6 A ) + USE SIGNAL\n"
+        "      + ROUTED M2 ( 3000 270 ) ( 3540 * )",
+    ]
+
+
+def write(path, components, broken=None, nets=None):
     lines = ["VERSION 5.8 ;", "DESIGN eco_case ;", "UNITS DISTANCE MICRONS 2000 ;", f"COMPONENTS {len(components)} ;"]
     for name, master, status, x, y, orientation in components:
         source = " + SOURCE DIST" if master.startswith(("FILLER", "TAPCELL")) else ""
         lines.append(f"    - {name} {master}{source} + {status} ( {x} {y} ) {orientation} ;")
     if broken is not None:
         lines[broken] = lines[broken].replace(" + PLACED", " + PLACED_AT")
-    lines += ["END COMPONENTS", "END DESIGN"]
+    nets = base_nets() if nets is None else nets
+    lines += ["END COMPONENTS", f"NETS {len(nets)} ;"] + [f"    {net} ;" for net in nets] + ["END NETS", "END DESIGN"]
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -56,4 +69,8 @@ write(folder / "base.def", base_components())
 write(folder / "moved_2.def", round_with(moved=15, resized=40, added=5, seed=2))
 write(folder / "moved_4.def", round_with(moved=40, resized=0, added=0, seed=4))
 write(folder / "unreadable.def", round_with(moved=0, resized=0, added=0, seed=0), broken=500)
-print(f"wrote base.def, moved_2.def, moved_4.def and unreadable.def in {folder}")
+# A round that leaves every cell in place but moves one segment of a clock wire.
+shifted = base_nets()
+shifted[1] = shifted[1].replace("( 6000 * )", "( 6054 * )")
+write(folder / "clock_wire.def", base_components(), nets=shifted)
+print(f"wrote base.def, moved_2.def, moved_4.def, unreadable.def and clock_wire.def in {folder}")
