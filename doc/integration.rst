@@ -1,90 +1,325 @@
 Integration notes
 =================
 
-Farad-MLE is delivered as one hard block with its own clock tree and power
-grid. The chip places one instance per 800G ingress pipe, four in all, and
-each instance holds its own copy of the tables. The port list, the control
-registers and the ordering rules are in the interface specification.
+Farad-MLE is one flat hard block, ``farad_mle``, with its clock trees,
+power grid and 19 fakeram macros. The chip places one instance in each of
+its four 800G ingress pipes, and each instance holds its own copy of the
+tables. Requests enter on the west edge and responses leave on the east
+edge, both on ``clk``. Tables are loaded through a register port on the
+north edge on ``ctl_clk``. The port list, the register map and the ordering
+rules are in the interface specification.
+
+Two revisions of the same frozen netlist are delivered. The base revision
+is signed off at 840 ps (1.19 GHz). The ECO revision takes that netlist to
+806 ps (1.24 GHz) by timing-ECO rounds of Vt swaps, sizing and buffering.
+A chip clocked at 1.24 GHz instantiates the ECO revision, and a chip
+clocked at 1.19 GHz instantiates the base revision. Timed at 806 ps by
+the flow's report after its last stage, run route-3 misses setup by
+24.7 ps at SS, so the base does not serve the faster chip.
+
+Base figures below come from run route-3, the routed base database (RTL of
+commit 92b6c97), and from its sign-off run of commit 3ed4760, which gave
+SIGNOFF PASS. Figures of the ECO revision come from its sign-off run of
+commit ECO-FIGURE. Power and IR-drop figures rest on the typical-only
+fakeram model and are estimates.
+
+Revisions
+---------
+
+The two revisions are interchangeable in the floorplan. The ECO keeps the
+function, the 26-cycle latency, the pins, the footprint, the floorplan, the
+macro placement, the power grid and the clock tree. Sign-off's equivalence
+and frozen checks hold each ECO round to the frozen netlist and database.
+
+================================ ================================ ================================
+item                             base                             ECO
+================================ ================================ ================================
+core clock period                840 ps                           806 ps
+request and response budgets     40% in and 45% out of 840 ps     the same shares of 806 ps
+pins, footprint, abstract LEF    297.162 x 152.28 um die          identical
+cell masters                     route-3 netlist                  ECO-FIGURE cells changed in
+                                                                  master or added
+Liberty, netlist, SPEF, GDS      from route-3                     from the last ECO round
+SDC                              func at 840 ps, shift            func at 806 ps, shift
+================================ ================================ ================================
+
+Each ECO round may add or move at most 3% of the base's standard cells,
+which is 1,201 of route-3's 40,043 cells. The views of one revision
+belong together and are not mixed with those of the other, because the
+timing models differ with the changed cell masters.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/``:
+The views of the base revision are written to ``build/flow/handoff/`` and
+those of the ECO revision to ``build/eco/handoff/``. Both folders hold the
+same set:
 
-=================== ==========================================================
-view                content
-=================== ==========================================================
-``farad_mle.lef``   abstract of the routed block, pins and obstructions
-``farad_mle_*.lib`` one timing model each for SS, TT and FF, written in
-                    separate sessions so that the fast view keeps fast delays
-``farad_mle.v``     the final Verilog netlist with scan inserted
-``farad_mle.spef``  extracted parasitics of the routed block (ASAP7 has one
-                    set of extraction rules for every corner)
-``farad_mle.sdc``   the constraints as the flow read them
-=================== ==========================================================
+======================= ==================================================
+view                    content
+======================= ==================================================
+GDS                     the routed layout, streamed with the platform's
+                        layer map, with standard cells and macros kept as
+                        instances
+abstract LEF            footprint, signal pins, the M9 supply straps, and
+                        obstructions on M1 to M9 over the whole footprint
+Liberty                 timing model of the block at SS, TT and FF, for
+                        each of the two modes (func and shift)
+Verilog netlist         the final netlist with scan inserted
+SPEF                    extracted parasitics of the routed block, one set
+                        for all corners (ASAP7 has one set of extraction
+                        rules)
+SDC                     one file per mode (func and shift), with the
+                        revision's period and port budgets
+======================= ==================================================
 
-The GDS is ``build/flow/6_final.gds``, streamed with the platform's layer
-map, with the cells kept as instances.
+Since the abstract obstructs all layers over the footprint, chip signals
+are routed around the block, and the chip connects to it only at the
+signal pins and the M9 supply straps.
 
-Clocks and resets
------------------
+Pins
+----
 
-- ``clk`` (``core_clk``) runs at 840 ps in the base revision and 806 ps in
-  the ECO revision. Its pin is on the north edge near the centre. The block
-  has its own balanced tree to every flop, clock gate and macro clock pin.
-- ``ctl_clk`` runs at 5 ns and is asynchronous to ``clk``. Every crossing
-  inside the block is synchronized, so the chip needs no relation between
-  the two.
-- ``rst_n`` and ``ctl_rst_n`` are asynchronous, active low, and pass a
-  two-flop synchronizer each. Either may be applied alone. A request is
-  accepted from the fourth ``clk`` edge after ``rst_n`` rises, and a
-  control access from the fourth ``ctl_clk`` edge after ``ctl_rst_n``
-  rises.
-- In test mode ``scan_mode`` bypasses both reset synchronizers and
-  ``scan_en`` selects the scan inputs. Both clocks then run at 10 ns, and
-  ``scan_en`` is timed as an input with the shift mode's port budget.
+The table gives the pins of route-3's routed DEF (PINS section).
+Coordinates are pin centres in um from the lower-left corner of the
+297.162 x 152.28 um die. Signal pins are 0.024 um wide and 0.084 um deep
+on a 0.096 um pitch, except ``clk``, which is 0.5 um deep. The buses of
+one group are interleaved along its extent, and the abstract LEF gives the
+order.
+
+=========== ======================================== ========= ====== ===== ==============================
+group       ports                                    pins      edge   layer extent
+=========== ======================================== ========= ====== ===== ==============================
+request     ``req_valid``, ``req_source``,           91 in     west   M4    y 71.820 to 80.460
+            ``req_group``, ``req_iif``, ``req_tag``
+response    ``rsp_valid``, ``rsp_tag``, ``rsp_rlp``, 37 out    east   M4    y 74.412 to 77.868
+            ``rsp_class``, ``rsp_action``
+control     ``ctl_clk``, ``ctl_rst_n``, ``ctl_req``, 44 in,    north  M5    x 177.708 to 185.196
+            ``ctl_write``, ``ctl_addr``,             34 out
+            ``ctl_wdata``, ``ctl_ack``,
+            ``ctl_rdata``, ``ctl_irq``
+core reset  ``rst_n``                                1 in      north  M5    x 185.100, among the control
+                                                                            pins
+core clock  ``clk``                                  1 in      north  M5    x 190.956
+scan        ``scan_en``, ``scan_mode``, ``scan_in``, 18 in,    south  M5    x 194.316 to 197.484
+            ``scan_out``                             16 out
+supply      ``VDD``, ``VSS``                         14 straps top    M9    x 4.56 to 290.96,
+                                                     each                   y 2.151 to 150.129
+=========== ======================================== ========= ====== ===== ==============================
+
+Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and
+outputs with a 4 fF load.
+
+Clocks
+------
+
+=========== =========== ================= ================= ===========
+clock       pin         base              ECO               shift mode
+=========== =========== ================= ================= ===========
+core_clk    ``clk``     840 ps (1.19 GHz) 806 ps (1.24 GHz) 10 ns
+ctl_clk     ``ctl_clk`` 5 ns (200 MHz)    5 ns (200 MHz)    10 ns
+=========== =========== ================= ================= ===========
+
+The two clocks are asynchronous. Each crossing inside the block passes a
+two-flop synchronizer or is held stable under a synchronized handshake, so
+the chip needs no phase or frequency relation between them. The control
+side does assume that the core takes a command request within one
+``ctl_clk`` cycle, which takes about three core cycles. ``ctl_clk`` must
+therefore stay well below the core clock's frequency, as it does at 5 ns.
+
+Each clock has a balanced tree in the block. The port budgets below
+count from the mean clock arrival at the block's registers, so the chip
+must balance ``clk`` and ``ctl_clk`` to the block's pins earlier than to
+its own flops by these insertion delays. The figures are from the sign-off
+run of route-3 (commit 3ed4760):
+
+=========== ========== ========== ==========
+clock       SS         TT         FF
+=========== ========== ========== ==========
+core_clk    367.1 ps   277.2 ps   226.2 ps
+ctl_clk     120.2 ps   87.9 ps    69.4 ps
+=========== ========== ========== ==========
+
+All 148 port registers of ``core_clk`` are within 37.1 ps of the mean at SS in
+the same run, against the limit of 42 ps at 840 ps and 40.3 ps at 806 ps.
+The ECO revision keeps the clock tree, and its sign-off run measures a mean
+``core_clk`` arrival of ECO-FIGURE ps at SS.
+
+Resets
+------
+
+``rst_n`` and ``ctl_rst_n`` are active low and may be applied
+asynchronously. Each passes a two-flop reset synchronizer, and both
+assertion and release are synchronized, because the ASAP7 scan flops have
+no asynchronous reset. The constraints time each pin as launched by its own
+clock at the mean arrival, with one period from the pin to the first
+synchronizer stage. We recommend driving each pin from a register on its
+clock, so that the edge counts below are exact.
+
+As in the interface specification, we count the rising edges of a clock
+after its reset pin rises as 1, 2, 3 and so on. We follow its rules:
+
+- A request sampled at ``clk`` edge 4 or later after ``rst_n`` rises
+  is accepted. Requests sampled at edges 1 to 3 may be dropped, so the
+  parser starts at edge 4. Requests sampled while ``rst_n`` is low are
+  dropped.
+- Responses due in the first three cycles after ``rst_n`` falls may or may
+  not appear, and no later response appears for a request accepted before
+  the reset.
+- A control access sampled at ``ctl_clk`` edge 4 or later after
+  ``ctl_rst_n`` rises is served. An earlier access is held off and waits
+  with ``ctl_req`` high until edge 4, so none is lost.
+
+In the RTL, when the first synchronizer stage sees the pin high at edge
+1, the core leaves reset after edge 2 and already takes requests sampled
+at edge 2. The control port opens one edge after its synchronizer
+releases, and serves from edge 4. A pin that rises too close to edge 1 is
+seen one edge later. The core then takes requests from edge 3, still
+within the rule, but the control port serves from edge 5. A master that
+holds ``ctl_req`` until ``ctl_ack`` loses nothing, and a ``ctl_rst_n``
+driven from a ``ctl_clk`` register keeps edge 4.
+
+Either domain may be reset alone, while the other keeps running:
+
+=================== ============================================ ============================================
+                    core reset alone (``rst_n``)                 control reset alone (``ctl_rst_n``)
+=================== ============================================ ============================================
+lookups             in flight are cancelled as above, new        go on unchanged
+                    requests are ignored while it is asserted
+tables              kept                                         kept
+cleared             pipeline, command token, ready flag, error   request to the core, STATUS done and
+                    counters, sticky error flag, core half of    aborted, IRQ_ENABLE, IRQ_STATUS and
+                    the handshake, miss action (reset to drop)   ``ctl_irq``, COMMAND (reads 0)
+kept                read-back and snapshot registers             staging data, address and injection
+                                                                 registers
+command in flight   aborted if its request is still up (STATUS   carried out or not, and never half
+                    aborted), and software issues it again. The  written. Busy holds off the next command
+                    word is written or not, never half written.  until the core is idle.
+control port        commands, staging writes and READBACK and    every access held off until edge 4, as
+                    snapshot reads held off until the core's     above
+                    reset is seen released, other registers
+                    served
+=================== ============================================ ============================================
+
+STATUS resets to busy set. Busy clears once the synchronized core side
+shows neither acknowledge, abort nor activity.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the block's port
-registers, so the chip's clock tree must deliver ``clk`` to the pin with the
-same latency that it gives the chip's own flops at the parser and the
-replication stage.
+The budget is the share of the period that the chip may use outside the
+block. It counts from the mean clock arrival at the block's registers, and
+the SDC of each mode sets it with the register nearest that mean as the
+reference pin. Hold is timed with 0 ps outside the block at all ports.
+The table gives the functional mode.
 
-============= ======== ================================ ==========================
-ports         edge     budget                           registers
-============= ======== ================================ ==========================
-``req_*``     west     input delay 40% of the period    input register, no logic
-``rsp_*``     east     output delay 45% of the period   output register, no logic
-``ctl_*``     north    2.0 ns in and out at 5 ns        control port registers
-``scan_*``    south    shift mode, 10 ns
-============= ======== ================================ ==========================
+================================= ========== =============================== ===============================
+ports                             clock      base, 840 ps                    ECO, 806 ps
+================================= ========== =============================== ===============================
+``req_*``                         core_clk   336 ps in (40%)                 322 ps in (40%)
+``rsp_*``                         core_clk   378 ps out (45%)                363 ps out (45%)
+``scan_in[14:0]``,                core_clk   336 ps in, 378 ps out           322 ps in, 363 ps out
+``scan_out[14:0]``
+``ctl_req``, ``ctl_write``,       ctl_clk    2000 ps in                      2000 ps in
+``ctl_addr``, ``ctl_wdata``
+``ctl_ack``, ``ctl_rdata``,       ctl_clk    2000 ps out                     2000 ps out
+``ctl_irq``
+``scan_in[15]``, ``scan_out[15]`` ctl_clk    2000 ps in, 2250 ps out         2000 ps in, 2250 ps out
+``rst_n``, ``ctl_rst_n``          own clock  0 ps in, one period from the    same
+                                             pin to the synchronizer
+``scan_en``, ``scan_mode``        none       held at 0                       held at 0
+================================= ========== =============================== ===============================
 
-Every input is characterized with a ``BUFx2_ASAP7_75t_L`` driver and every
-output with a 4 fF load.
+In the shift mode both clocks run at 10 ns. The specification asks for at
+least 20% of the period at all ports there. The shift SDC gives 4000 ps in
+(``req_*``, ``scan_in``, ``scan_en``), 4500 ps out (``rsp_*``,
+``scan_out``) and 2000 ps in and out on the control port. The shift mode
+is the same in both revisions.
 
 Power
 -----
 
-The block's supply pins are its M9 straps (VDD and VSS), at a 21.6 um pitch,
-where the chip's bump array feeds it. M8 and M9 belong to the grid, so chip
-signals may cross the block on M8 and M9 only between the straps, and
-signals inside the block use M1 to M7. The static IR-drop limit of 2% per
-rail is used by the block alone, since it is one flat level.
+The grid has M1 and M2 rails, M5 and M6 straps joined to the macros' M4
+supply pins, M7 straps and an M8 and M9 mesh. The block's supply pins are
+its M9 straps. They run north to south over the full core height, 1.6 um
+wide with 1.6 um between a VSS strap and its VDD neighbour, at a 21.6 um
+pitch. The 14 VSS straps are centred at x = 5.36 + 21.6k um and the 14 VDD
+straps at x = 8.56 + 21.6k um (k = 0 to 13). M8 carries the same widths and
+pitch east to west below them. The chip's bump array must feed each strap
+along its length, because the block's drop figure assumes ideal supplies on
+all 28 strap shapes.
+
+The sign-off run of route-3 (commit 3ed4760) gives a static drop of 1.380%
+on VDD (9.66 mV) and 1.381% on VSS (9.67 mV) at TT and 0.7 V, both worst at
+the S5 macro. The specification's limit is 2% per rail for the chip as a
+whole, and the drops of the chip's grid and of the block add. The block
+uses 69% of that budget, so the chip's grid from the bumps to the M9
+straps must drop at most 0.62% per rail (4.3 mV at 0.7 V). The ECO
+revision's sign-off run gives ECO-FIGURE% per rail, and the chip's share
+is then 2% less that figure.
+
+The macro power is an assumption, taken from the power section of the
+specification's sign-off limits, in which each macro reads in every cycle
+at 1.24 GHz.
+
+================= ======= ============ ==========
+macro             count   each         total
+================= ======= ============ ==========
+256x256           2       3.0 mW       6.0 mW
+256x128           2       2.0 mW       4.0 mW
+256x64            13      1.2 mW       15.6 mW
+256x32            2       0.8 mW       1.6 mW
+all               19                   27.2 mW
+================= ======= ============ ==========
+
+Sign-off adds these figures unscaled to each macro instance at both
+periods, so they are conservative for the base. With them, the sign-off
+run of route-3 gives 98.7 mW at TT on the testbench's sustained workload at
+840 ps, 90.6 mW of it in the macros. The ECO revision's sign-off run gives
+ECO-FIGURE mW on the same workload at 806 ps.
 
 Scan
 ----
 
-The block has 15 ``clk`` chains on ``scan_in[14:0]`` and ``scan_out[14:0]``
-and one ``ctl_clk`` chain on ``scan_in[15]`` and ``scan_out[15]``. Chains
-never cross clock domains. Every flop is a scan flop except the
-synchronizer stages. ASAP7's scan flop has only an inverted output, so each
-chain inverts at every flop; the ATPG setup must count the inversions.
+All flops are scan flops (``SDFHx1``) except the 16 synchronizer stages.
+Chains stay inside one clock domain. The chains below were traced and
+shifted by route-3's scan shift check (commit 3ed4760), 5,974 scan flops in
+all. The ECO keeps the logic of the frozen netlist, which sign-off's frozen
+check holds, and with it the chains.
 
-Macros
-------
+=========================== =========== ============= =============================
+chains                      clock       flops each    ``scan_out`` after the fill
+=========================== =========== ============= =============================
+0, 2, 3, 5, 7 to 11, 14     core_clk    376           the bits as shifted in
+1, 4, 6, 12, 13             core_clk    375           the bits inverted
+15                          ctl_clk     339           the bits inverted
+=========================== =========== ============= =============================
 
-The block contains 19 fakeram macros (2 x 256x32, 13 x 256x64,
-2 x 256x256, 2 x 256x128). Their timing rests on the kit's typical-only
-model, derated by 10%, so every macro figure is an estimate.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``SDFHx1`` has only
+the inverted output ``QN``, which drives the next flop's scan input, so
+every flop inverts. The k-th flop from ``scan_in`` holds the shifted bit
+inverted k - 1 times, and a chain of odd length inverts at ``scan_out``.
+The ATPG setup must count these inversions.
+
+The test protocol is:
+
+- ``scan_mode`` is held at 1 for shift and capture. It hands ``rst_n`` and
+  ``ctl_rst_n`` straight to the logic, bypassing their synchronizers, so
+  the tester holds both high except when it tests the resets.
+- Shift runs with ``scan_en`` at 1 and both clocks at 10 ns. ``scan_en`` is
+  also the test enable of the clock gates, so the gated flops shift. A
+  load or unload takes 376 shifts, the length of the longest chain.
+- Capture runs with ``scan_en`` at 0, one or more clock pulses, and the
+  clock gates following their functional enables.
+- ``scan_out`` is held at 0 while ``scan_en`` is low, so the first bit of an
+  unload appears once ``scan_en`` is back at 1.
+- The synchronizer stages and the macros are not on the chains, so the ATPG
+  setup must treat them as unscanned.
+- Paths between the two domains have a maximum delay but no hold check in
+  the shift constraints, so a capture should pulse one clock at a time.
+
+In the functional mode ``scan_mode`` and ``scan_en`` must be held at 0.
+With ``scan_mode`` at 1 and ``scan_en`` at 0 the block works as in the
+functional mode, except that the reset synchronizers are bypassed. A
+request sampled at ``clk`` edge 1 after ``rst_n`` rises is then accepted,
+and the control port serves from ``ctl_clk`` edge 2.
