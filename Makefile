@@ -95,9 +95,6 @@ $(STAMPS)/finish.sha: $(STAMPS)/vt.sha FORCE
 $(STAMPS)/gds.sha: $(STAMPS)/finish.sha FORCE
 	$(call stamp,flow/gds.py $<,VT_LIST MACRO_MASTERS)
 
-$(STAMPS)/handoff.sha: $(STAMPS)/finish.sha FORCE
-	$(call stamp,flow/handoff.tcl flow/open.tcl $(SDC_FILES) $<,FLOW_SDC CLOCK_PERIOD REPORT_CORNERS)
-
 FORCE:
 
 # SYNTHESIS
@@ -217,18 +214,6 @@ gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
 	$(TIMED) $(LOGS)/6_gds.time klayout -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1
 
-# HAND-OFF VIEWS
-# Each Liberty view is written in a session that holds its corner alone,
-# because with several corners loaded the fast view takes the slow
-# clock-to-output.
-HANDOFF = $(BUILD_DIR)/handoff
-handoff: place cts route post vt finish $(HANDOFF)/farad_mle.lef $(BUILD_DIR)/6_final.gds
-
-$(HANDOFF)/farad_mle.lef: $(STAMPS)/handoff.sha | $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(HANDOFF)
-	$(foreach corner,$(REPORT_CORNERS),CORNERS=$(corner) $(OPENROAD) -log $(LOGS)/handoff_$(corner).log flow/handoff.tcl >/dev/null &&) true
-	cp $(BUILD_DIR)/6_final.v $(HANDOFF)/farad_mle.v
-
 # SIGN-OFF
 # The full run and the project's own checks both run, and either can fail the target.
 signoff: handoff
@@ -241,6 +226,9 @@ signoff: handoff
 include checks/checks.mk
 include checks/eco.mk
 
+# HAND-OFF VIEWS
+include flow/handoff.mk
+
 # CONTINUOUS INTEGRATION
 # The function group and the early run on the placed database. Placement
 # runs the floorplan check, and stops on an unconstrained endpoint, a
@@ -251,4 +239,4 @@ ci: place
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds \
-	  $(BUILD_DIR)/abc.constr $(HANDOFF) $(STAMPS) $(LOGS) $(REPORTS)
+	  $(BUILD_DIR)/abc.constr $(BUILD_DIR)/handoff $(STAMPS) $(LOGS) $(REPORTS)
