@@ -9,22 +9,27 @@ registers and the ordering rules are in the interface specification.
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/``:
+``make handoff`` writes the views of the base revision into
+``build/flow/handoff/`` and those of the ECO revision into
+``build/eco/handoff/``:
 
-=================== ==========================================================
-view                content
-=================== ==========================================================
-``farad_mle.lef``   abstract of the routed block, pins and obstructions
-``farad_mle_*.lib`` one timing model each for SS, TT and FF, written in
-                    separate sessions so that the fast view keeps fast delays
-``farad_mle.v``     the final Verilog netlist with scan inserted
-``farad_mle.spef``  extracted parasitics of the routed block (ASAP7 has one
-                    set of extraction rules for every corner)
-``farad_mle.sdc``   the constraints as the flow read them
-=================== ==========================================================
-
-The GDS is ``build/flow/6_final.gds``, streamed with the platform's layer
-map, with the cells kept as instances.
+========================= ====================================================
+view                      content
+========================= ====================================================
+``farad_mle.gds``         the routed block, streamed with the platform's layer
+                          map, with the cells kept as instances
+``farad_mle.lef``         abstract of the routed block, pins and obstructions
+``farad_mle_MODE_*.lib``  one timing model for each mode (``func``,
+                          ``shift``) and corner (SS, TT, FF), each written in
+                          its own session so that the fast view keeps fast
+                          delays, and without the input driving cells
+``farad_mle.v``           the final Verilog netlist with scan inserted
+``farad_mle.spef``        extracted parasitics of the routed block (ASAP7 has
+                          one set of extraction rules for every corner)
+``farad_mle_MODE.sdc``    the sign-off constraints of each mode, flat, at the
+                          revision's period
+``SHA256SUMS``            hashes of the views above
+========================= ====================================================
 
 Clocks and resets
 -----------------
