@@ -51,27 +51,27 @@ timing models differ with the changed cell masters.
 Views
 -----
 
-The views of the base revision are written to ``build/flow/handoff/`` and
-those of the ECO revision to ``build/eco/handoff/``. Both folders hold the
-same set:
+``make handoff`` writes the views of the base revision into
+``build/flow/handoff/`` and those of the ECO revision into
+``build/eco/handoff/``:
 
-======================= ==================================================
-view                    content
-======================= ==================================================
-GDS                     the routed layout, streamed with the platform's
-                        layer map, with standard cells and macros kept as
-                        instances
-abstract LEF            footprint, signal pins, the M9 supply straps, and
-                        obstructions on M1 to M9 over the whole footprint
-Liberty                 timing model of the block at SS, TT and FF, for
-                        each of the two modes (func and shift)
-Verilog netlist         the final netlist with scan inserted
-SPEF                    extracted parasitics of the routed block, one set
-                        for all corners (ASAP7 has one set of extraction
-                        rules)
-SDC                     one file per mode (func and shift), with the
-                        revision's period and port budgets
-======================= ==================================================
+========================= ====================================================
+view                      content
+========================= ====================================================
+``farad_mle.gds``         the routed block, streamed with the platform's layer
+                          map, with the cells kept as instances
+``farad_mle.lef``         abstract of the routed block, pins and obstructions
+``farad_mle_MODE_*.lib``  one timing model for each mode (``func``,
+                          ``shift``) and corner (SS, TT, FF), each written in
+                          its own session so that the fast view keeps fast
+                          delays, and without the input driving cells
+``farad_mle.v``           the final Verilog netlist with scan inserted
+``farad_mle.spef``        extracted parasitics of the routed block (ASAP7 has
+                          one set of extraction rules for every corner)
+``farad_mle_MODE.sdc``    the sign-off constraints of each mode, flat, at the
+                          revision's period
+``SHA256SUMS``            hashes of the views above
+========================= ====================================================
 
 Since the abstract obstructs all layers over the footprint, chip signals
 are routed around the block, and the chip connects to it only at the
