@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+# Default wire widths of the ASAP7 technology LEF in DEF units (1000 per um).
+# The clock trees' non-default rules double the spacing and keep these widths.
+WIDTHS = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
+POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)"
+SEGMENT = re.compile(rf"^(M\d)(\s+TAPER)?\s+{POINT}\s+{POINT}$")
+VIA = re.compile(rf"^(M\d)(\s+TAPER)?\s+{POINT}\s+(\S+)$")
+PATCH = re.compile(rf"^(M\d)(\s+TAPER)?\s+{POINT}\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)$")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def sections(text):
+    """(start, end, statements) of the NETS section, each statement without its semicolon."""
+    header = re.search(r"^NETS (\d+) ;$", text, re.MULTILINE)
+    end = re.compile(r"^END NETS$", re.MULTILINE).search(text, header.end()) if header else None
+    if not header or not end:
+        raise Unreadable("no NETS section")
+    statements = [part.strip() for part in text[header.end():end.start()].split(";")]
+    statements = [statement for statement in statements if statement]
+    if len(statements) != int(header[1]):
+        raise Unreadable(f"NETS declares {header[1]} nets and holds {len(statements)}")
+    return header.start(), end.end(), statements
+
+
+def net_name(statement):
+    words = statement.split()
+    if len(words) < 2 or words[0] != "-":
+        raise Unreadable(f"not a net: {statement[:80]}")
+    return words[1]
+
+
+def special_wiring(statement):
+    """The net as a special net with the same pins and use, and its wires as fixed shapes."""
+    name = net_name(statement)
+    if "+ ROUTED" not in statement:
+        return re.sub(r"\+ NONDEFAULTRULE \S+", "", statement).strip()
+    head, wiring = statement.split("+ ROUTED", 1)
+    pins = re.sub(r"\+ NONDEFAULTRULE \S+", "", head).strip()
+    paths, rectangles = [], []
+    for element in re.split(r"\bNEW\b", wiring):
+        element = " ".join(element.split())
+        if match := SEGMENT.match(element):
+            layer, _, x1, y1, ext1, x2, y2, ext2 = match.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = WIDTHS[layer] // 2
+            first = f"( {x1} {y1} {ext1 if ext1 is not None else half} )"
+            second = f"( {x2} {y2} {ext2 if ext2 is not None else half} )"
+            paths.append(f"{layer} {WIDTHS[layer]} {first} {second}")
+        elif match := PATCH.match(element):
+            layer, _, x, y, _, left, bottom, right, top = match.groups()
+            x, y = int(x), int(y)
+            rectangles.append(f"+ RECT {layer} ( {x + int(left)} {y + int(bottom)} ) ( {x + int(right)} {y + int(top)} )")
+        elif (match := VIA.match(element)) and match[6] != "RECT":
+            layer, _, x, y, _, via = match.groups()
+            paths.append(f"{layer} 0 ( {x} {y} ) {via}")
+        else:
+            raise Unreadable(f"net {name}: unreadable wire element '{element}'")
+    lines = [pins]
+    if paths:
+        lines.append("      + ROUTED " + "\n      NEW ".join(paths))
+    lines += [f"      {rectangle}" for rectangle in rectangles]
+    return "\n".join(lines)
+
+
+def hold(arguments):
+    text = open(arguments.placed).read()
+    start, end, statements = sections(text)
+    routed = {line.strip() for line in open(arguments.nets) if line.strip()}
+    free = [statement for statement in statements if net_name(statement) in routed]
+    held = [statement for statement in statements if net_name(statement) not in routed]
+    if len(free) != len(routed):
+        raise Unreadable(f"{len(routed) - len(free)} of the nets to route are not in {arguments.placed}")
+    if any("+ ROUTED" in statement for statement in free):
+        raise Unreadable("a net to route still has wires")
+    nets = f"NETS {len(free)} ;\n" + "".join(f"    {statement} ;\n" for statement in free) + "END NETS"
+    text = text[:start] + nets + text[end:]
+    header = re.search(r"^SPECIALNETS (\d+) ;$", text, re.MULTILINE)
+    if not header:
+        raise Unreadable("no SPECIALNETS section")
+    special = "".join(f"    {special_wiring(statement)} ;\n" for statement in held)
+    text = (text[:header.start()] + f"SPECIALNETS {int(header[1]) + len(held)} ;\n" + special
+            + text[header.end() + 1:])
+    open(arguments.scratch, "w").write(text)
+
+    # The guide file spells names without the DEF's escapes.
+    wanted = {name.replace("\\", "") for name in routed}
+    guides = [guide for guide in open(arguments.guides).read().split(")\n") if guide.strip()]
+    kept = [guide for guide in guides if guide.split()[0].replace("\\", "") in wanted]
+    if len(kept) != len(wanted):
+        raise Unreadable(f"{len(kept)} guides for {len(wanted)} nets to route")
+    open(arguments.scratch_guides, "w").write("".join(f"{guide})\n" for guide in kept))
+    print(f"{len(held)} nets held as special nets, {len(free)} nets left to the router")
+
+
+def splice(arguments):
+    placed = open(arguments.placed).read()
+    start, end, statements = sections(placed)
+    _, _, routed = sections(open(arguments.routed).read())
+    routed = {net_name(statement): statement for statement in routed}
+    merged = [routed.pop(net_name(statement), statement) for statement in statements]
+    if routed:
+        raise Unreadable(f"the routed DEF has {len(routed)} nets that the placed DEF lacks, {sorted(routed)[:5]}")
+    unrouted = [net_name(statement) for statement in merged if "+ ROUTED" not in statement and net_name(statement) in arguments.nets_set]
+    if unrouted:
+        raise Unreadable(f"{len(unrouted)} nets came back from the router without wires, {unrouted[:5]}")
+    nets = f"NETS {len(merged)} ;\n" + "".join(f"    {statement} ;\n" for statement in merged) + "END NETS"
+    open(arguments.output, "w").write(placed[:start] + nets + placed[end:])
+    print(f"{len(arguments.nets_set)} routed nets spliced into {len(merged)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds every wire but those of an ECO round's nets while they are routed.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("hold", help="turns every other net into a special net for the router")
+    command.add_argument("--placed", required=True)
+    command.add_argument("--nets", required=True, help="file with the names of the nets to route")
+    command.add_argument("--guides", required=True)
+    command.add_argument("--scratch", required=True)
+    command.add_argument("--scratch-guides", required=True)
+    command = commands.add_parser("splice", help="puts the routed nets into the placed DEF")
+    command.add_argument("--placed", required=True)
+    command.add_argument("--nets", required=True, help="file with the names of the routed nets")
+    command.add_argument("--routed", required=True)
+    command.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "splice":
+            arguments.nets_set = {line.strip() for line in open(arguments.nets) if line.strip()}
+        (hold if arguments.command == "hold" else splice)(arguments)
+    except (Unreadable, OSError) as error:
+        print(f"held_nets: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] .. open.tcl]
+
+# The routed signal nets and the round's own clock nets, joined in one DEF,
+# become the round's database.
+set output $::env(ECO_OUTPUT)
+read_def $::env(ECO_JOINED_DEF)
+set block [ord::get_db_block]
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_supplies
+if {![design_is_routed]} {
+  utl::error FLW 140 "[file tail $output] has nets without wires"
+}
+
+# OUTPUTS
+# The netlist leaves out fill, decap and taps, as the base's does.
+write_db $output.odb
+write_def $output.def
+set physical {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    dict set physical [[$inst getMaster] getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $output.v
