@@ -21,7 +21,7 @@ ECO_VT_MARGIN = 10
 ECO_VT_HOLD_MARGIN = 5
 # Round 2 works on the worst path of every endpoint within ECO_SETUP_MARGIN ps
 # of failing, for at most ECO_MOVES kept moves.
-ECO_SETUP_MARGIN = 5
+ECO_SETUP_MARGIN = 12
 ECO_MOVES = 200
 export ECO_VT_PASSES ECO_VT_PATHS ECO_VT_MARGIN ECO_VT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MOVES
 ECO_SETTINGS = ECO_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
@@ -86,21 +86,15 @@ endef
 # ROUTING
 # A round that rewires nets leaves its placement, DEF, guides and the list of
 # those nets. They are routed with every other net held as a special net, and
-# their wires are then spliced into the placed DEF.
+# their wires are then spliced into the placed DEF. The router does not see
+# corner spacing to held shapes, so the rerouted areas are checked against the
+# frozen base's, and the nets of every new marker are routed again.
 ECO_ROUTED_ROUNDS = 2
 ECO_ROUTE_THREADS = 8
+ECO_ROUTE_PASSES = 8
 define eco_route
-	python3 flow/eco/held_nets.py hold --placed $(ECO)/round_$(1)_placed.def --nets $(ECO)/round_$(1)_placed.nets \
-	  --guides $(ECO)/round_$(1)_placed.guide \
-	  --scratch $(ECO)/scratch/round_$(1)_held.def --scratch-guides $(ECO)/scratch/round_$(1)_held.guide
-	ECO_OUTPUT=$(ECO)/round_$(1) ECO_HELD_DEF=$(ECO)/scratch/round_$(1)_held.def ECO_HELD_GUIDES=$(ECO)/scratch/round_$(1)_held.guide \
-	  ECO_ROUTED_DEF=$(ECO)/scratch/round_$(1)_routed.def $(ECO_ENV) THREADS=$(ECO_ROUTE_THREADS) $(TIMED) $(ECO_LOGS)/round_$(1)_route.time \
-	  openroad -threads $(ECO_ROUTE_THREADS) -no_init -no_splash -exit -log $(ECO_LOGS)/round_$(1)_route.log flow/eco/route.tcl >/dev/null
-	python3 flow/eco/held_nets.py splice --placed $(ECO)/round_$(1)_placed.def --nets $(ECO)/round_$(1)_placed.nets \
-	  --routed $(ECO)/scratch/round_$(1)_routed.def \
-	  --output $(ECO)/scratch/round_$(1)_joined.def
-	ECO_OUTPUT=$(ECO)/round_$(1) ECO_JOINED_DEF=$(ECO)/scratch/round_$(1)_joined.def $(ECO_ENV) \
-	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1)_load.log flow/eco/load.tcl >/dev/null
+	ECO_BUILD=$(ECO) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(ECO_ENV) \
+	  $(TIMED) $(ECO_LOGS)/round_$(1)_route.time flow/eco/route.sh $(1) > $(ECO_REPORTS)/round_$(1)_route.txt
 endef
 
 # ROUNDS
@@ -110,8 +104,8 @@ endef
 define eco_round
 $(ECO_STAMPS)/round_$(1).sha: $(call eco_upstream,$(2)) FORCE
 	$$(call eco_stamp,flow/eco/round_$(1).tcl flow/open.tcl $(SDC_FILES) $$< \
-	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),flow/eco/route.tcl flow/eco/load.tcl flow/eco/held_nets.py),$(ECO_SETTINGS) \
-	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),ECO_ROUTE_THREADS))
+	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),flow/eco/route.sh flow/eco/route.tcl flow/eco/load.tcl flow/eco/check.tcl flow/eco/held_nets.py),$(ECO_SETTINGS) \
+	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),ECO_ROUTE_THREADS ECO_ROUTE_PASSES))
 
 $(ECO)/round_$(1).odb: $(ECO_STAMPS)/round_$(1).sha | $(call eco_database,$(2)).odb $(ECO)/parasitics/round_$(2).spef
 	ECO_INPUT=$(call eco_database,$(2)).odb ECO_SPEF=$(ECO)/parasitics/round_$(2).spef ECO_OUTPUT=$(ECO)/round_$(1) \

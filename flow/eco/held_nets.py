@@ -70,16 +70,53 @@ def special_wiring(statement):
     return "\n".join(lines)
 
 
+def element_boxes(statement, layers):
+    """A box around each element of a net's wires on the given layers, with half the M1 and M2 width."""
+    boxes = []
+    for element in re.split(r"\bNEW\b", statement.split("+ ROUTED", 1)[1]):
+        if element.split()[0] not in layers:
+            continue
+        last, xs, ys = None, [], []
+        for x, y, _ in re.findall(POINT, element):
+            last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            xs.append(last[0])
+            ys.append(last[1])
+        if xs:
+            boxes.append((min(xs) - 9, min(ys) - 9, max(xs) + 9, max(ys) + 9))
+    return boxes
+
+
 def hold(arguments):
     text = open(arguments.placed).read()
     start, end, statements = sections(text)
     routed = {line.strip() for line in open(arguments.nets) if line.strip()}
+    if len(routed & {net_name(statement) for statement in statements}) != len(routed):
+        raise Unreadable(f"some of the nets to route are not in {arguments.placed}")
+
+    # A resized cell brings new pin and blockage shapes on M1 and M2, which
+    # the router never checks against held wires. Every net with a wire or a
+    # via on M1 or M2 over such a cell is therefore routed again too. A clock
+    # wire there stops the round.
+    crossing = 0
+    if arguments.cells:
+        cells = [tuple(int(value) for value in line.split()[1:5]) for line in open(arguments.cells) if line.strip()]
+        for statement in statements:
+            name = net_name(statement)
+            if name in routed or "+ ROUTED" not in statement:
+                continue
+            if any(x1 < cell[2] and cell[0] < x2 and y1 < cell[3] and cell[1] < y2
+                   for x1, y1, x2, y2 in element_boxes(statement, {"M1", "M2"}) for cell in cells):
+                if "+ USE CLOCK" in statement:
+                    raise Unreadable(f"clock net {name} has a wire over a resized cell")
+                routed.add(name)
+                crossing += 1
     free = [statement for statement in statements if net_name(statement) in routed]
     held = [statement for statement in statements if net_name(statement) not in routed]
-    if len(free) != len(routed):
-        raise Unreadable(f"{len(routed) - len(free)} of the nets to route are not in {arguments.placed}")
-    if any("+ ROUTED" in statement for statement in free):
-        raise Unreadable("a net to route still has wires")
+    if any("+ USE CLOCK" in statement for statement in free):
+        raise Unreadable("a clock net is among the nets to route")
+    # A net rerouted after a violation comes in with its wires, which go.
+    free = [statement.split("+ ROUTED", 1)[0].strip() for statement in free]
+
     nets = f"NETS {len(free)} ;\n" + "".join(f"    {statement} ;\n" for statement in free) + "END NETS"
     text = text[:start] + nets + text[end:]
     header = re.search(r"^SPECIALNETS (\d+) ;$", text, re.MULTILINE)
@@ -97,7 +134,67 @@ def hold(arguments):
     if len(kept) != len(wanted):
         raise Unreadable(f"{len(kept)} guides for {len(wanted)} nets to route")
     open(arguments.scratch_guides, "w").write("".join(f"{guide})\n" for guide in kept))
-    print(f"{len(held)} nets held as special nets, {len(free)} nets left to the router")
+    print(f"{len(held)} nets held as special nets, {len(free)} nets left to the router, "
+          f"{crossing} of them for a wire over a resized cell")
+
+
+def markers(path):
+    """{(type, nets)} of the checker's markers between two or more nets."""
+    found = set()
+    text = open(path).read()
+    for kind, sources in re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n", text):
+        nets = tuple(sorted(set(re.findall(r"net:(\S+)", sources))))
+        if len(nets) > 1:
+            found.add((kind.strip(), nets))
+    if text.strip() and not re.search(r"violation type:", text):
+        raise Unreadable(f"{path} holds no readable marker")
+    return found
+
+
+def violations(arguments):
+    text = open(arguments.placed).read()
+    _, _, statements = sections(text)
+    clocks = {net_name(statement) for statement in statements if "+ USE CLOCK" in statement}
+    new = markers(arguments.round_report) - markers(arguments.base_report)
+    nets = set()
+    for kind, pair in sorted(new):
+        movable = [name for name in pair if name not in clocks]
+        if not movable:
+            raise Unreadable(f"{kind} between clock nets {pair}, which the round may not move")
+        nets.update(movable)
+        print(f"new marker: {kind} between {' and '.join(pair)}")
+    open(arguments.output, "w").write("".join(f"{name}\n" for name in sorted(nets)))
+    print(f"{len(new)} markers that the base does not have, {len(nets)} nets to route again")
+
+
+def wiring_box(statement):
+    """(x1, y1, x2, y2) around every routing point of a net's wires."""
+    xs, ys = [], []
+    for element in re.split(r"\bNEW\b", statement.split("+ ROUTED", 1)[1]):
+        last = None
+        for x, y, _ in re.findall(POINT, element):
+            last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            xs.append(last[0])
+            ys.append(last[1])
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def merged_boxes(boxes, margin):
+    boxes = [[x1 - margin, y1 - margin, x2 + margin, y2 + margin] for x1, y1, x2, y2 in boxes]
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(boxes)):
+            for second in range(first + 1, len(boxes)):
+                a, b = boxes[first], boxes[second]
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    boxes[first] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    del boxes[second]
+                    merged = True
+                    break
+            if merged:
+                break
+    return boxes
 
 
 def splice(arguments):
@@ -105,6 +202,9 @@ def splice(arguments):
     start, end, statements = sections(placed)
     _, _, routed = sections(open(arguments.routed).read())
     routed = {net_name(statement): statement for statement in routed}
+    # The checker later looks at the routed nets' surroundings, 2 um around them.
+    boxes = merged_boxes([wiring_box(statement) for statement in routed.values() if "+ ROUTED" in statement], 2000)
+    open(arguments.boxes, "w").write("".join(" ".join(str(value) for value in box) + "\n" for box in boxes))
     merged = [routed.pop(net_name(statement), statement) for statement in statements]
     if routed:
         raise Unreadable(f"the routed DEF has {len(routed)} nets that the placed DEF lacks, {sorted(routed)[:5]}")
@@ -122,19 +222,26 @@ def main():
     command = commands.add_parser("hold", help="turns every other net into a special net for the router")
     command.add_argument("--placed", required=True)
     command.add_argument("--nets", required=True, help="file with the names of the nets to route")
+    command.add_argument("--cells", help="file with the name and box of each resized cell")
     command.add_argument("--guides", required=True)
     command.add_argument("--scratch", required=True)
     command.add_argument("--scratch-guides", required=True)
+    command = commands.add_parser("violations", help="lists the nets of the markers that the base lacks")
+    command.add_argument("--placed", required=True)
+    command.add_argument("--round-report", required=True)
+    command.add_argument("--base-report", required=True)
+    command.add_argument("--output", required=True)
     command = commands.add_parser("splice", help="puts the routed nets into the placed DEF")
     command.add_argument("--placed", required=True)
     command.add_argument("--nets", required=True, help="file with the names of the routed nets")
     command.add_argument("--routed", required=True)
     command.add_argument("--output", required=True)
+    command.add_argument("--boxes", required=True, help="file for the areas to check")
     arguments = parser.parse_args()
     try:
         if arguments.command == "splice":
             arguments.nets_set = {line.strip() for line in open(arguments.nets) if line.strip()}
-        (hold if arguments.command == "hold" else splice)(arguments)
+        {"hold": hold, "splice": splice, "violations": violations}[arguments.command](arguments)
     except (Unreadable, OSError) as error:
         print(f"held_nets: {error}", file=sys.stderr)
         return 1

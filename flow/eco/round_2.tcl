@@ -129,26 +129,42 @@ proc swap_pins {inst first second} {
   lump $net_b $load_b
   return [list swap $inst $first $second]
 }
-proc unbuffer {inst} {
+proc detach {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  set load [expr {[wire_capacitance $input] + [wire_capacitance $output]}]
+  set input_load [wire_capacitance $input]
+  set output_load [wire_capacitance $output]
   set loads [lmap pin [$output getITerms] {expr {[$pin getInst] eq $inst ? [continue] : $pin}}]
-  set record [list unbuffer [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-                [$output getName] [$input getName] \
-                [lmap pin $loads {list [[$pin getInst] getName] [[$pin getMTerm] getName]}] \
-                [wire_capacitance $input] [wire_capacitance $output]]
   foreach pin $loads {
     $pin disconnect
     $pin connect $input
   }
+  lump $input [expr {$input_load + $output_load}]
+  return [list detach $loads $input $output $input_load $output_load]
+}
+proc unbuffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set record [list unbuffer [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+                [$output getName] [$input getName] \
+                [lmap pin [$output getITerms] {expr {[$pin getInst] eq $inst ? [continue] : [list [[$pin getInst] getName] [[$pin getMTerm] getName]]}}] \
+                [wire_capacitance $input] [wire_capacitance $output]]
+  detach $inst
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-  lump $input $load
   return $record
 }
 proc undo {record} {
   switch [lindex $record 0] {
+    detach {
+      lassign $record - loads input output input_load output_load
+      foreach pin $loads {
+        $pin disconnect
+        $pin connect $output
+      }
+      lump $input $input_load
+      lump $output $output_load
+    }
     resize {
       lassign $record - inst old
       $inst swapMaster [$::db findMaster $old]
@@ -174,7 +190,6 @@ proc undo {record} {
       }
       lump $input $input_load
       lump $output $output_load
-      lappend ::recreated $input_name $output_name
     }
   }
 }
@@ -192,17 +207,23 @@ proc candidates {inst input_name} {
   }
   return $moves
 }
-proc apply_move {inst move} {
+# A trial leaves a buffer in place with no load, and only a kept removal
+# deletes it, so that an undone trial keeps every object and wire.
+proc apply_move {inst move {trial 0}} {
   switch [lindex $move 0] {
     resize { return [resize $inst [lindex $move 1]] }
     swap { return [swap_pins $inst [lindex $move 1] [lindex $move 2]] }
-    unbuffer { return [unbuffer $inst] }
+    unbuffer { return [expr {$trial ? [detach $inst] : [unbuffer $inst]}] }
   }
 }
+# The search's worst and total slack came out wrong after the trial moves,
+# so the setup figures are read from the paths instead.
 proc figures {} {
+  set worst [lmap path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1] {get_property $path_end slack}]
+  set failing [lmap path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 \
+                                -slack_max 0] {get_property $path_end slack}]
   return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps" \
-    [sta::time_sta_ui [sta::worst_slack_scene $::slow max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::slow max]] \
+    [tcl::mathfunc::min {*}$worst] [tcl::mathop::+ 0 {*}$failing] \
     [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]]
 }
 proc failing_paths {limit} {
@@ -220,14 +241,12 @@ set report [list "$round at $::env(CLOCK_PERIOD) ps: sizing, pin swaps and buffe
               "before: [figures]"]
 lappend report {*}[failing_paths 20]
 remove_fillers
-global_route -start_incremental
 
 # REPAIR
-set recreated {}
 set margin $::env(ECO_SETUP_MARGIN)
 set stuck {}
 set kept {}
-set touched {}
+set moves {}
 for {set step 1} {$step <= $::env(ECO_MOVES)} {incr step} {
   set path_end ""
   foreach candidate [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
@@ -256,7 +275,7 @@ for {set step 1} {$step <= $::env(ECO_MOVES)} {incr step} {
     lassign $stage name input_name
     set inst [$block findInst $name]
     foreach move [candidates $inst $input_name] {
-      set record [apply_move $inst $move]
+      set record [apply_move $inst $move 1]
       set gain [expr {[get_property $endpoint slack_max] - $start}]
       set loss [expr {$total - [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]}]
       undo $record
@@ -273,12 +292,25 @@ for {set step 1} {$step <= $::env(ECO_MOVES)} {incr step} {
     continue
   }
   lassign $best name move
-  apply_move [$block findInst $name] $move
-  dict set touched $name 1
+  lappend moves [list $name $move [apply_move [$block findInst $name] $move]]
   lappend kept [format "step %d: %s %s at %s, %.1f -> %.1f ps" $step $name $move $endpoint_name $start \
     [get_property $endpoint slack_max]]
 }
 lappend report {*}$kept "after repair: [figures]"
+
+# REPLAY
+# The global router drops the wires of every net whose pins it sees change,
+# trial moves included. The kept moves are therefore undone and made again
+# inside the incremental global route, so that only their nets lose wires.
+foreach move [lreverse $moves] {
+  undo [lindex $move 2]
+}
+global_route -start_incremental
+foreach move $moves {
+  lassign $move name step
+  apply_move [$block findInst $name] $step
+}
+lappend report "after replay: [figures]"
 set undone_hold [find_timing_paths -path_delay min -scenes FF -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
 if {[llength $undone_hold]} {
   utl::error FLW 121 "$round leaves [llength $undone_hold] hold misses at FF"
@@ -307,16 +339,16 @@ foreach inst [$block getInsts] {
 }
 
 # NEW WIRES
-# Only the nets whose pins changed or moved lose their wires. The global
-# router also drops the wires of every net that a trial move touched, so
-# those are routed again too. A clock net among them stops the round.
+# Only the nets whose pins changed or moved lose their wires, and any other
+# net that the global router left without wires is routed again too. A clock
+# net among them stops the round.
 global_route -end_incremental
 set rewired {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
-                   || $name in $recreated || ([$net getWire] eq "NULL" && [dict exists $wired $name])}]
+                   || ([$net getWire] eq "NULL" && [dict exists $wired $name])}]
   foreach pin [$net getITerms] {
     if {[dict exists $changed [[$pin getInst] getName]]} {
       set moved 1
@@ -355,4 +387,10 @@ write_def ${output}_placed.def
 write_guides ${output}_placed.guide
 set file [open ${output}_placed.nets w]
 puts $file [join [lsort [dict keys $rewired]] \n]
+close $file
+set file [open ${output}_placed.cells w]
+foreach name [lsort [dict keys $changed]] {
+  set box [[$block findInst $name] getBBox]
+  puts $file "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
 close $file
