@@ -20,7 +20,7 @@ the flow's report after its last stage, run route-3 misses setup by
 Base figures below come from run route-3, the routed base database (RTL of
 commit 92b6c97), and from its sign-off run of commit 3ed4760, which gave
 SIGNOFF PASS. Figures of the ECO revision come from its sign-off run of
-commit ECO-FIGURE. Power and IR-drop figures rest on the typical-only
+commit 61a60b6. Power and IR-drop figures rest on the typical-only
 fakeram model and are estimates.
 
 Revisions
@@ -37,8 +37,8 @@ item                             base                             ECO
 core clock period                840 ps                           806 ps
 request and response budgets     40% in and 45% out of 840 ps     the same shares of 806 ps
 pins, footprint, abstract LEF    297.162 x 152.28 um die          identical
-cell masters                     route-3 netlist                  ECO-FIGURE cells changed in
-                                                                  master or added
+cell masters                     route-3 netlist                  3,643 cells changed in master,
+                                                                  3 removed, none added
 Liberty, netlist, SPEF, GDS      from route-3                     from the last ECO round
 SDC                              func at 840 ps, shift            func at 806 ps, shift
 ================================ ================================ ================================
@@ -143,7 +143,7 @@ ctl_clk     120.2 ps   87.9 ps    69.4 ps
 All 148 port registers of ``core_clk`` are within 37.1 ps of the mean at SS in
 the same run, against the limit of 42 ps at 840 ps and 40.3 ps at 806 ps.
 The ECO revision keeps the clock tree, and its sign-off run measures a mean
-``core_clk`` arrival of ECO-FIGURE ps at SS.
+``core_clk`` arrival of 367.1 ps at SS.
 
 Resets
 ------
@@ -255,7 +255,7 @@ the S5 macro. The specification's limit is 2% per rail for the chip as a
 whole, and the drops of the chip's grid and of the block add. The block
 uses 69% of that budget, so the chip's grid from the bumps to the M9
 straps must drop at most 0.62% per rail (4.3 mV at 0.7 V). The ECO
-revision's sign-off run gives ECO-FIGURE% per rail, and the chip's share
+revision's sign-off run gives 1.42% per rail, and the chip's share
 is then 2% less that figure.
 
 The macro power is an assumption, taken from the power section of the
@@ -276,7 +276,7 @@ Sign-off adds these figures unscaled to each macro instance at both
 periods, so they are conservative for the base. With them, the sign-off
 run of route-3 gives 98.7 mW at TT on the testbench's sustained workload at
 840 ps, 90.6 mW of it in the macros. The ECO revision's sign-off run gives
-ECO-FIGURE mW on the same workload at 806 ps.
+101.7 mW on the same workload at 806 ps.
 
 Scan
 ----

@@ -144,8 +144,30 @@ scripts.
      - 0
      - 5,757
 
-Route-3's figures are the flow's own reports with extracted parasitics;
-the sign-off figures are in its record.
+   * - eco-1
+     - 92b6c97
+     - ECO round 1
+     - 806
+     - -18.7
+     - -21.6
+     - +5.1
+     - n/a
+     - 0
+     - 5,757 (40,043 cells)
+   * - eco-2
+     - 92b6c97
+     - ECO round 2, GDS, sign-off
+     - 806
+     - +12.8
+     - 0
+     - +4.7
+     - n/a
+     - 0
+     - 5,757 (40,040 cells)
+
+Route-3's and the ECO rounds' figures are the flow's own reports with
+extracted parasitics; the sign-off figures are in their records. The ECO
+rounds start from route-3's database and keep its netlist's logic.
 
 Records of the runs that decided something:
 
@@ -156,3 +178,4 @@ Records of the runs that decided something:
 - ``route-pass2.rst``: the second pass, with setup met at 840 ps.
 - ``route-pass3.rst``: the third pass, rebuilt from an empty build folder,
   with the repair after routing and the Vt stage.
+- ``eco-806.rst``: the two ECO rounds that take route-3 to 806 ps.
