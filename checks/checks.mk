@@ -10,9 +10,9 @@ CHECK_SPEF ?= build/flow/handoff/farad_mle.spef
 CHECK_CORNERS ?= SS TT FF
 CHECK_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
 
-.PHONY: checks check-scan check-reset check-slvt check-util check-clock
+.PHONY: checks check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless
 
-checks: check-scan check-reset check-slvt check-util check-clock
+checks: check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless
 
 # SCAN SHIFT
 check-scan:
@@ -50,5 +50,18 @@ check-clock:
 	  CHECK_REPORT=$(CHECKS_OUT)/clock_ports_$$corner.txt $(CHECK_OPENROAD) checks/clock_ports.tcl || status=1; \
 	done; \
 	exit $$status
+
+# CLOCK-PIN SLEW
+check-clock-slew:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/clock_slew.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) \
+	  CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/clock_slew.txt $(CHECK_OPENROAD) checks/clock_slew.tcl
+
+# CELLS THAT DRIVE NOTHING
+check-loadless:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/loadless.txt
+	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/loadless.txt $(CHECK_OPENROAD) checks/loadless.tcl
 
 .DEFAULT_GOAL := $(goal_before_checks)
