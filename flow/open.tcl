@@ -81,5 +81,11 @@ proc set_port_hold_margin {} {
       dict set port_clock_pins [get_full_name $pin] 1
     }
   }
-  set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [get_pins [dict keys $port_clock_pins]]
+  # An uncertainty on a pin replaces the clock's in both checks, so the
+  # constraints' 25 ps of setup uncertainty is given again here. Without it
+  # these flops were timed with none, and the post-route stage read -1.8 ps
+  # where the reports and sign-off read -9.7 ps.
+  set pins [get_pins [dict keys $port_clock_pins]]
+  set_clock_uncertainty -setup 25 $pins
+  set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $pins
 }

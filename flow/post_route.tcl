@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] open.tcl]
 set round $::env(ROUND)
 read_db $::env(POST_INPUT)
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -11,6 +10,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TAPCELL* FI
 foreach corner $corners {
   read_spef -corner $corner $::env(POST_SPEF)
 }
+read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
 # FIGURES

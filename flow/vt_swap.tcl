@@ -2,10 +2,10 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_db $::env(VT_INPUT)
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 foreach corner $corners {
   read_spef -corner $corner $::env(VT_SPEF)
 }
+read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set slow [sta::find_scene SS]
