@@ -1,0 +1,82 @@
+Fourth back-end pass
+====================
+
+Run route-4 is the base of release 1.1. It keeps the frozen RTL of commit
+92b6c97, the floorplan, the macro placement and the power grid of route-3,
+and changes the clock tree stage and the post-route stage. This record
+holds what was found before the run. The run itself has not been made.
+
+Release 1.0 rebuilt
+-------------------
+
+The released flow (commit 133b2a8) was run again from an empty build
+folder by ``make finish``. Its ``6_final.def`` is byte-identical to
+route-3's (SHA-256 4fe8d336), so the checks below were seen to fail on the
+released database. Stage times at 8 threads: clock tree 413 s, global
+route 500 s, detailed route 1,753 s (22.1 GB), post-route round 1,873 s
+(24.5 GB).
+
+Clock pins and loadless cells
+-----------------------------
+
+``make check-clock-slew`` on that database, with the extracted SPEF of the
+6_final report::
+
+    registers     5990 pins, worst   24.6 ps at u_readback.bucket_data[154]_reg/CLK, 0 over 60 ps
+    clock gates     38 pins, worst  106.3 ps at u_readback.u_bucket_gate.u_icg/CLK, 5 over 60 ps
+    macros          19 pins, worst   27.2 ps at u_ram_s4.macro.u_macro/clk, 0 over 60 ps
+    u_readback.u_bucket_gate.u_icg/CLK   clock gates  106.3 ps   5 loads, 191.8 um box, from clkbuf_leaf_4_clk
+    u_readback.south[0].u_gate.u_icg/CLK clock gates  103.8 ps  14 loads, 166.4 um box, from clkbuf_1_0_0_clk
+    FAIL
+
+Every pin over the limit is a clock gate whose input the branch balance
+had moved up the tree. Four hang on ``clkbuf_1_0_0_clk``, a trunk net of
+14 loads over 166 um, and one on a leaf net of 191 um.
+
+``make check-loadless`` fails on 562 cells: 556 dummy loads that the tree
+builder hangs on its leaves (``clkload*``), and the six buffers named in
+the README. The balance's moves leave the six: a gate or macro buffer that
+is moved one level up leaves its old driver with no load when it was the
+only one (``delaybuf_*_core_clk`` from the tree builder, ``clkbuf_leaf_7_clk``),
+and a macro branch delayed in one round and moved up in the next leaves its
+own delay buffer.
+
+The tree stage is being changed to build without dummy loads
+(``-dont_use_dummy_load``), to remove a buffer that a move leaves without
+load, and to give a gate or macro input over 45 ps at TT a repeater beside
+it that then takes the branch's place in the balance. A first trial of
+that stage stopped without a message in the second balance round, after
+the first had removed ``delaybuf_0_core_clk`` and repeated 10 pins. The
+cause is not yet found, and the change is not committed.
+
+Post-route figure
+-----------------
+
+Route-3's post-route stage read -1.8 ps of setup where the reports and
+sign-off read -9.7 ps. On 1.0's ``5_2_post`` database with its own SPEF,
+reading the SDC before the SPEF and after it both gave -9.7 ps, with the
+same worst endpoint (``u_probe.overflow_entry[18]_reg/D``). The
+references that the SDC computes differ with the order
+(``u_source_walker.level[6].word[10]_reg`` against
+``u_readback.south[3].held_valid_reg``), but the port paths have slack to
+spare, so neither the references nor the output load made the difference.
+The cause is ``set_port_hold_margin``, which puts 50 ps of hold
+uncertainty on the first flops of the scan chains. A pin's uncertainty
+replaces the clock's in both checks, so those flops lost their 25 ps of
+setup uncertainty::
+
+    u_probe.overflow_entry[18]_reg/D   1194.72   1204.39    -9.67 (VIOLATED)   before the margin
+    u_probe.overflow_entry[18]_reg/D   1219.72   1204.39    15.33 (MET)        after it
+
+The procedure now sets the 25 ps of setup uncertainty on the same pins,
+and the stage then reads -9.7 ps on that database, as the report does.
+The clock tree and global route stages use the same procedure, so their
+setup repair also missed these endpoints in 1.0. The post-route and Vt
+stages now read the SPEF before the SDC, as the reports and sign-off do.
+Whether the Vt stage is still needed is decided on route-4.
+
+Not done
+--------
+
+Route-4, its before-and-after table against route-3, the ECO rounds from
+it and sign-off of both revisions have not been run.
