@@ -79,6 +79,13 @@ CLOCK_MAX_WIRE = 40
 CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 BALANCE_ROUNDS = 6
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# The tree stage also loads TT, where every clock pin is held to 60 ps. A
+# clock gate or macro clock input over 45 ps on placement estimates gets a
+# repeater beside it, since routing added 5 ps to such pins in 1.0.
+CTS_CORNERS = SS FF TT
+CLOCK_PIN_SLEW = 45
+CTS_REPEATER = BUFx4_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 
 # Setup is repaired 10 ps past zero, since extraction after detailed routing

@@ -40,8 +40,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
+# Dummy loads are left out, because their outputs drive nothing and the
+# branch balance below evens out the leaves instead.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # CLOCK ROOT
 # The root buffer beside the pin goes in after the tree, because the tree
@@ -259,6 +261,79 @@ foreach {macro gate} $macros {
     }
   }
 }
+
+# A buffer that a moved branch leaves without loads is removed, and so is
+# its driver in turn when that was its only load.
+proc remove_loadless {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      utl::info FLW 64 "[$inst getName] drives nothing and is removed"
+      set output_name [expr {$output ne "NULL" ? [string map {\\ {}} [$output getName]] : ""}]
+      delete_instance [get_cells [string map {\\ {}} [$inst getName]]]
+      if {$output_name ne ""} {
+        delete_net [get_nets $output_name]
+      }
+      incr removed
+      break
+    }
+  }
+}
+
+# CLOCK-PIN SLEW
+# A clock gate or macro clock input that sees more than CLOCK_PIN_SLEW ps at
+# TT hangs on a long branch. It gets a repeater of its own beside the pin,
+# and the repeater's input takes its place in the balance.
+proc repeat_slow_pins {} {
+  upvar branches branches
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set scene [list [sta::find_scene TT]]
+  set count 0
+  dict for {driver branch} $branches {
+    lassign $branch input sinks
+    set pins [list [sta::find_pin "[string map {\\ {}} [$driver getName]]/$input"]]
+    if {$input eq "A"} {
+      set pins [concat $pins $sinks]
+    }
+    set slow 0
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      if {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3]) > $::env(CLOCK_PIN_SLEW)} {
+        set slow 1
+      }
+    }
+    if {!$slow || [string match *_repeater* [$driver getName]]} continue
+    set clock_pin [$driver findITerm $input]
+    set box [$clock_pin getBBox]
+    set name [string map {. _ \\ {} [ _ ] _} [$driver getName]]
+    insert_buffer -buffer_cell $::env(CTS_REPEATER) -net [[$clock_pin getNet] getName] \
+      -load_pins [lindex $pins 0] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name ${name}_repeater -net_name ${name}_repeated
+    # insert_buffer appends a number to the name, so the repeater is found as the pin's new driver.
+    set repeater ""
+    foreach pin [[$clock_pin getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set repeater [$pin getInst]
+      }
+    }
+    dict unset branches $driver
+    dict set branches $repeater [list A $sinks]
+    utl::info FLW 65 "[$driver getName]/$input gets a repeater"
+    incr count
+  }
+  if {$count} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $count
+}
+
 for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   set target [mean_arrival $free]
   set early {}
@@ -282,18 +357,22 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   }
   foreach driver $late {
     set clock_pin [$driver findITerm [lindex [dict get $branches $driver] 0]]
-    foreach pin [[$clock_pin getNet] getITerms] {
+    set net [$clock_pin getNet]
+    foreach pin [$net getITerms] {
       if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        set buffer [$pin getInst]
         $clock_pin disconnect
-        $clock_pin connect [[[$pin getInst] findITerm A] getNet]
+        $clock_pin connect [[$buffer findITerm A] getNet]
         break
       }
     }
   }
-  utl::info FLW 61 [format "round %d: free flops at %.1f ps, %d branches delayed, %d moved up" \
-    $round $target [llength $early] [llength $late]]
-  if {![llength $early] && ![llength $late]} break
+  remove_loadless
   estimate_parasitics -placement
+  set repeated [repeat_slow_pins]
+  utl::info FLW 61 [format "round %d: free flops at %.1f ps, %d branches delayed, %d moved up, %d pins repeated" \
+    $round $target [llength $early] [llength $late] $repeated]
+  if {![llength $early] && ![llength $late] && !$repeated} break
 }
 
 # TIMING REPAIR

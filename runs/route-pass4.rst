@@ -45,9 +45,40 @@ The tree stage is being changed to build without dummy loads
 (``-dont_use_dummy_load``), to remove a buffer that a move leaves without
 load, and to give a gate or macro input over 45 ps at TT a repeater beside
 it that then takes the branch's place in the balance. A first trial of
-that stage stopped without a message in the second balance round, after
-the first had removed ``delaybuf_0_core_clk`` and repeated 10 pins. The
-cause is not yet found, and the change is not committed.
+that stage stopped in the second balance round, because ``insert_buffer``
+appends a number to the name that it is given and the repeater was then
+looked up by its bare name. The repeater is now found as the pin's new
+driver.
+
+The tree stage of the corrected flow (``make cts`` at commit of this
+record, with the scan database rebuilt on the same netlist) balanced in six
+rounds, the last with nothing to move::
+
+    round 1: free flops at 418.0 ps, 12 branches delayed, 17 moved up, 10 pins repeated
+    round 2: free flops at 418.0 ps, 4 branches delayed, 18 moved up, 3 pins repeated
+    round 4: free flops at 418.0 ps, 2 branches delayed, 4 moved up, 1 pins repeated
+    round 6: free flops at 418.0 ps, 0 branches delayed, 0 moved up, 0 pins repeated
+
+It removed four buffers that moves had left without load
+(``delaybuf_0_core_clk``, ``delaybuf_10_core_clk`` and two macro delay
+buffers). On placement estimates, the own checks on ``4_cts.odb`` give:
+
+=============================== ================ ================
+figure at the tree stage        1.0              1.1 trial
+=============================== ================ ================
+gate and macro clock pins, TT   101.5 ps, 6 over 40.5 ps, 0 over
+register clock pins, TT         25.1 ps          20.8 ps
+cells that drive nothing        562              0
+setup WNS at SS, 840 ps         not kept         -28.4 ps
+hold WNS at FF                  not kept         +8.8 ps
+=============================== ================ ================
+
+The one setup miss is a scan shift path inside one chain
+(``u_source_walker.level[2].word[16]_reg/QN`` to ``word[17]_reg/SI``),
+which the flow's SDC times at the core clock. The global-route stage
+repairs setup next; whether it closes this path is not yet known. The
+clock-pin figures after routing are what the release is judged on, and
+they have not been measured.
 
 Post-route figure
 -----------------
