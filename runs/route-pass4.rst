@@ -50,8 +50,8 @@ appends a number to the name that it is given and the repeater was then
 looked up by its bare name. The repeater is now found as the pin's new
 driver.
 
-The tree stage of the corrected flow (``make cts`` at commit of this
-record, with the scan database rebuilt on the same netlist) balanced in six
+The tree stage of the corrected flow (``make cts`` at commit 4713343's
+scripts, with the scan database rebuilt on the same netlist) balanced in six
 rounds, the last with nothing to move::
 
     round 1: free flops at 418.0 ps, 12 branches delayed, 17 moved up, 10 pins repeated
@@ -76,9 +76,21 @@ hold WNS at FF                  not kept         +8.8 ps
 The one setup miss is a scan shift path inside one chain
 (``u_source_walker.level[2].word[16]_reg/QN`` to ``word[17]_reg/SI``),
 which the flow's SDC times at the core clock. The global-route stage
-repairs setup next; whether it closes this path is not yet known. The
-clock-pin figures after routing are what the release is judged on, and
-they have not been measured.
+(``make build/flow/5_1_grt.odb``, same scripts) closed it::
+
+    5_1_grt at 840 ps, parasitics estimated from global routing
+      setup SS  WNS    -4.4 ps  TNS      -6.8 ps
+      hold  FF  WNS     9.2 ps  TNS       0.0 ps
+      clock-pin slew TT  worst 28.6 ps, 0 of 6009 pins over 60 ps (registers)
+      clock-pin slew TT  worst 43.5 ps, 0 of 57 pins over 60 ps (gates and macros)
+      global route overflow in 0 gcells
+
+The two setup misses left there are the S3 address path
+(``u_source_walker.level[2].word[16]_reg`` to ``u_ram_s3`` ``addr_in[7]``)
+and a result address register, which the post-route and Vt stages
+repaired in route-3. Detailed routing was not started, so the clock-pin
+figures after routing, on which the release is judged, have not been
+measured.
 
 Post-route figure
 -----------------
