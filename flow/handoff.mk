@@ -1,8 +1,14 @@
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/open.tcl
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/liberty_supplies.py flow/open.tcl
 HANDOFF_SDC_FILES = constraints/farad_mle.common.sdc $(foreach mode,$(HANDOFF_MODES),constraints/farad_mle.$(mode).sdc)
-HANDOFF_SETTINGS = HANDOFF_MODES HANDOFF_CORNERS VT_LIST MACRO_MASTERS
+HANDOFF_SETTINGS = HANDOFF_MODES HANDOFF_CORNERS VT_LIST MACRO_MASTERS HANDOFF_CORNER_LIBS
+
+# SUPPLY VOLTAGES
+# write_timing_model gives VDD and VSS as plain inputs. Each Liberty view gets
+# them as pg_pins at the voltages that the flop libraries of its corner map
+# (CORNER stands for the corner's name).
+HANDOFF_CORNER_LIBS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_CORNER_nldm_220123.lib)
 
 # REVISION VIEWS
 # The arguments are the revision's folder, the name of its period setting, the
@@ -24,6 +30,8 @@ $(1)/handoff/SHA256SUMS: $(1)/stamps/handoff.sha | $(1)/6_final.odb $(1)/6_final
 	  MODE=$$$$mode $(4) -log $(1)/logs/handoff_$$$$mode.log flow/handoff_sdc.tcl >/dev/null || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    MODE=$$$$mode CORNERS=$$$$corner $(4) -log $(1)/logs/handoff_$$$${mode}_$$$$corner.log flow/handoff_lib.tcl >/dev/null || exit 1; \
+	    python3 flow/liberty_supplies.py $(1)/handoff/farad_mle_$$$${mode}_$$$$corner.lib \
+	      --corner-libs $$(subst CORNER,$$$${corner},$$(HANDOFF_CORNER_LIBS)) || exit 1; \
 	  done; \
 	done
 	cp $(1)/6_final.v $(1)/handoff/farad_mle.v
