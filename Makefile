@@ -219,7 +219,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
 # Both revisions are judged, each with the project's own checks. SIGNOFF_FLAGS
 # can add --release and --record.
 ECO_CHECKS = CHECK_NETLIST=$(ECO)/6_final.v CHECK_ODB=$(ECO)/6_final.odb CHECK_SPEF=$(ECO)/handoff/farad_mle.spef \
-  CLOCK_PERIOD=$(ECO_PERIOD) CHECKS_OUT=build/checks/eco
+  CHECK_HANDOFF=$(ECO)/handoff CLOCK_PERIOD=$(ECO_PERIOD) CHECKS_OUT=build/checks/eco
 signoff: handoff
 	status=0; \
 	signoff run signoff/farad_mle.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -227,6 +227,7 @@ signoff: handoff
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) eco-test || status=1; \
+	$(MAKE) check-liberty-test || status=1; \
 	exit $$status
 
 # OWN CHECKS

@@ -8,11 +8,14 @@ CHECK_FLOORPLAN ?= build/flow/2_1_floorplan.odb
 CHECK_SDC ?= constraints/farad_mle.func.sdc
 CHECK_SPEF ?= build/flow/handoff/farad_mle.spef
 CHECK_CORNERS ?= SS TT FF
+CHECK_HANDOFF ?= build/flow/handoff
+CHECK_MODES ?= func shift
 CHECK_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
 
-.PHONY: checks check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless
+.PHONY: checks check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless \
+  check-liberty check-liberty-test
 
-checks: check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless
+checks: check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless check-liberty
 
 # SCAN SHIFT
 check-scan:
@@ -63,5 +66,35 @@ check-loadless:
 	@mkdir -p $(CHECKS_OUT)
 	@rm -f $(CHECKS_OUT)/loadless.txt
 	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/loadless.txt $(CHECK_OPENROAD) checks/loadless.tcl
+
+# LIBERTY VIEWS
+check-liberty:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/liberty_views.txt
+	CHECK_HANDOFF=$(CHECK_HANDOFF) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" \
+	  CHECK_REPORT=$(CHECKS_OUT)/liberty_views.txt $(CHECK_OPENROAD) checks/liberty_views.tcl
+
+# LIBERTY CHECK ON A BAD INPUT
+# A view with its supplies as inputs, as in release 1.0, must fail on both
+# supplies. The same view passes once liberty_supplies.py has rewritten it, so
+# the failure is not one of loading or of the port list.
+LIBERTY_TEST = $(CHECKS_OUT)/liberty_test
+check-liberty-test:
+	rm -rf $(LIBERTY_TEST)
+	mkdir -p $(LIBERTY_TEST)/inputs $(LIBERTY_TEST)/pg_pins
+	cp tests/cases/liberty/supplies_as_inputs.lib $(LIBERTY_TEST)/inputs/farad_mle_func_SS.lib
+	python3 flow/liberty_supplies.py tests/cases/liberty/supplies_as_inputs.lib \
+	  --corner-libs $(subst CORNER,SS,$(HANDOFF_CORNER_LIBS)) --output $(LIBERTY_TEST)/pg_pins/farad_mle_func_SS.lib
+	CHECK_HANDOFF=$(LIBERTY_TEST)/inputs CHECK_MODES=func CHECK_CORNERS=SS CHECK_REPORT=$(LIBERTY_TEST)/inputs.txt \
+	  $(CHECK_OPENROAD) checks/liberty_views.tcl > /dev/null; \
+	  test $$? -eq 1 || { echo "check-liberty-test: supplies as inputs were not failed"; exit 1; }
+	@for supply in VDD VSS; do \
+	  grep -q "^FAIL farad_mle_func_SS.lib: $$supply is a signal pin" $(LIBERTY_TEST)/inputs.txt || \
+	    { echo "check-liberty-test: $$supply as an input was not named"; cat $(LIBERTY_TEST)/inputs.txt; exit 1; }; \
+	done
+	CHECK_HANDOFF=$(LIBERTY_TEST)/pg_pins CHECK_MODES=func CHECK_CORNERS=SS CHECK_REPORT=$(LIBERTY_TEST)/pg_pins.txt \
+	  $(CHECK_OPENROAD) checks/liberty_views.tcl > /dev/null || \
+	  { echo "check-liberty-test: the rewritten view was failed"; cat $(LIBERTY_TEST)/pg_pins.txt; exit 1; }
+	@echo "check-liberty-test: supplies as inputs failed, as they must, and the rewritten view passed"
 
 .DEFAULT_GOAL := $(goal_before_checks)
