@@ -73,6 +73,22 @@ view                      content
 ``SHA256SUMS``            hashes of the views above
 ========================= ====================================================
 
+Each Liberty view declares VDD and VSS as pg_pins (primary power and
+primary ground) and maps them with ``voltage_map`` to the supply of its
+corner, which is 0.63 V at SS, 0.70 V at TT and 0.77 V at FF, as in the ASAP7
+flop libraries of that corner. Every signal pin and bus names VDD as its
+related power pin and VSS as its related ground pin. OpenROAD writes the
+supplies as plain input pins, as the views of release 1.0 still had them, so
+the hand-off rewrites each view after it is written and leaves its timing
+arcs as they are.
+
+We check the views of each revision with ``make check-liberty``. It reads
+every ``farad_mle_*.lib`` of the hand-off folder with OpenSTA's
+``read_liberty`` and fails unless all six views load, VDD and VSS are power
+and ground pins rather than signal pins, and the signal pins match the
+Pins section below by name, direction and width. It also reads the voltage
+map and the related pins from the text of each view.
+
 Since the abstract obstructs all layers over the footprint, chip signals
 are routed around the block, and the chip connects to it only at the
 signal pins and the M9 supply straps.
