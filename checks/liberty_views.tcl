@@ -45,6 +45,9 @@ set present [lmap name $expected {expr {$name in $found ? $name : [continue]}}]
 result [expr {[llength $present] == [llength $expected]}] \
   "[llength $present] of [llength $expected] Liberty views in $handoff"
 
+# Every view holds the same cell, so OpenSTA compares its arcs with those of
+# the first view read and warns wherever the modes differ. That is expected.
+suppress_msg 1111
 foreach name $expected {
   if {$name ni $found} {
     result 0 "$name: missing"
