@@ -438,9 +438,19 @@ padded and nothing was cut to move the count toward the estimate.
 Netlist freeze
 --------------
 
-The base revision is signed off on the route-3 database, built by the flow
-of commit 5900bd6 and signed off at commit 3ed4760. That database and its
-netlist are the frozen base of the timing ECO. The ECO keeps the function,
+Release 1.1 is frozen on the route-4 database, built from an empty build
+folder by the flow of commit be0106a (``runs/route-pass4.rst``). Its RTL
+is the frozen 92b6c97, as in 1.0. The clock tree stage changed, so the
+base netlist differs from 1.0's in its clock buffers and in what the
+repair stages then added, and the ECO rounds of 1.1 start from this
+database.
+
+Release 1.0, the released freeze before it, is the route-3 database,
+built by the flow of commit 5900bd6 and signed off at commit 3ed4760. It
+stays as it was shipped, at commit 133b2a8.
+
+Each freeze's database and netlist are the frozen base of that release's
+timing ECO. The ECO keeps the function,
 the 26-cycle latency, the pins, the floorplan, the macro placement and the
 clock tree, and changes only sizes, Vt flavours, buffering, pin swaps and
 local moves, at most 3% of the base's standard cells added or moved in a
