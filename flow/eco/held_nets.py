@@ -36,8 +36,51 @@ def net_name(statement):
     return words[1]
 
 
-def special_wiring(statement):
-    """The net as a special net with the same pins and use, and its wires as fixed shapes."""
+def technology(path, units):
+    """LEF spacing of every routing layer and the metal boxes of every fixed via, in DEF units."""
+    text = re.sub(r'"[^"]*"|#[^\n]*', "", open(path).read())
+    spacings = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.MULTILINE):
+            continue
+        # M8 and M9 give their spacing in a table only.
+        spacing = (re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.MULTILINE)
+                   or re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*?WIDTH\s+[\d.]+\s+([\d.]+)", body))
+        if not spacing:
+            raise Unreadable(f"{path}: layer {name} has no readable spacing")
+        spacings[name] = round(float(spacing[1]) * units)
+    vias = {}
+    for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n;]*\n(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+        boxes = []
+        for layer, rectangles in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)*)", body):
+            for values in re.findall(r"RECT\s+(?:MASK\s+\d+\s+)?([^;]*);", rectangles):
+                box = [round(float(value) * units) for value in values.split()]
+                if layer in spacings and len(box) == 4:
+                    boxes.append((layer, box))
+        vias[name] = boxes
+    return spacings, vias
+
+
+def rule_growth(text, spacings):
+    """{rule: {layer: (width, extension, growth)}} from NONDEFAULTRULES, the growth being the rule's spacing over the LEF's."""
+    section = re.search(r"^NONDEFAULTRULES \d+ ;$(.*?)^END NONDEFAULTRULES$", text, re.MULTILINE | re.DOTALL)
+    rules = {}
+    for body in section[1].split(";") if section else []:
+        name = re.search(r"^\s*-\s+(\S+)", body)
+        if not name:
+            continue
+        layers = {}
+        for layer, width, spacing, extension in re.findall(
+                r"\+ LAYER (\S+) WIDTH (\d+)(?: DIAGWIDTH \d+)?(?: SPACING (\d+))?(?: WIREEXT (\d+))?", body):
+            if layer in spacings:
+                growth = max(0, int(spacing) - spacings[layer]) if spacing else 0
+                layers[layer] = (int(width), int(extension) if extension else int(width) // 2, growth)
+        rules[name[1]] = layers
+    return rules
+
+
+def special_wiring(statement, rule=None, vias=None):
+    """The net as a special net with the same pins and use, and its wires as fixed shapes, grown where a rule is given."""
     name = net_name(statement)
     if "+ ROUTED" not in statement:
         return re.sub(r"\+ NONDEFAULTRULE \S+", "", statement).strip()
@@ -47,20 +90,33 @@ def special_wiring(statement):
     for element in re.split(r"\bNEW\b", wiring):
         element = " ".join(element.split())
         if match := SEGMENT.match(element):
-            layer, _, x1, y1, ext1, x2, y2, ext2 = match.groups()
+            layer, taper, x1, y1, ext1, x2, y2, ext2 = match.groups()
             x2 = x1 if x2 == "*" else x2
             y2 = y1 if y2 == "*" else y2
-            half = WIDTHS[layer] // 2
-            first = f"( {x1} {y1} {ext1 if ext1 is not None else half} )"
-            second = f"( {x2} {y2} {ext2 if ext2 is not None else half} )"
-            paths.append(f"{layer} {WIDTHS[layer]} {first} {second}")
+            width, half, growth = WIDTHS[layer], WIDTHS[layer] // 2, 0
+            if rule and not taper and layer in rule:
+                width, half, growth = rule[layer]
+            first = f"( {x1} {y1} {(int(ext1) if ext1 is not None else half) + growth} )"
+            second = f"( {x2} {y2} {(int(ext2) if ext2 is not None else half) + growth} )"
+            paths.append(f"{layer} {width + 2 * growth} {first} {second}")
         elif match := PATCH.match(element):
-            layer, _, x, y, _, left, bottom, right, top = match.groups()
+            layer, taper, x, y, _, left, bottom, right, top = match.groups()
             x, y = int(x), int(y)
-            rectangles.append(f"+ RECT {layer} ( {x + int(left)} {y + int(bottom)} ) ( {x + int(right)} {y + int(top)} )")
+            growth = rule[layer][2] if rule and not taper and layer in rule else 0
+            rectangles.append(f"+ RECT {layer} ( {x + int(left) - growth} {y + int(bottom) - growth} ) "
+                              f"( {x + int(right) + growth} {y + int(top) + growth} )")
         elif (match := VIA.match(element)) and match[6] != "RECT":
-            layer, _, x, y, _, via = match.groups()
+            layer, taper, x, y, _, via = match.groups()
             paths.append(f"{layer} 0 ( {x} {y} ) {via}")
+            if rule and not taper:
+                if via not in vias:
+                    raise Unreadable(f"net {name}: via {via} is not a fixed via of the LEF")
+                x, y = int(x), int(y)
+                for via_layer, (left, bottom, right, top) in vias[via]:
+                    growth = rule[via_layer][2] if via_layer in rule else 0
+                    if growth:
+                        rectangles.append(f"+ RECT {via_layer} ( {x + left - growth} {y + bottom - growth} ) "
+                                          f"( {x + right + growth} {y + top + growth} )")
         else:
             raise Unreadable(f"net {name}: unreadable wire element '{element}'")
     lines = [pins]
@@ -117,12 +173,31 @@ def hold(arguments):
     # A net rerouted after a violation comes in with its wires, which go.
     free = [statement.split("+ ROUTED", 1)[0].strip() for statement in free]
 
+    # HELD NETS WITH A RULE
+    # Special nets carry no non-default rule, so the router would keep only the
+    # LEF's spacing to a held clock wire. Each such wire is held grown instead.
+    # Note that a grown wire on M4 to M7 counts as wide metal, which the LEF
+    # spaces at 72 nm, so new wires stay 96 nm (M4, M5) or 104 nm (M6, M7)
+    # from the clock wire where the rule asks 48 or 64 nm.
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", text, re.MULTILINE)
+    if not units:
+        raise Unreadable("no UNITS DISTANCE MICRONS line")
+    spacings, vias = technology(arguments.lef, int(units[1]))
+    rules = rule_growth(text, spacings)
+    special, grown = "", 0
+    for statement in held:
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+        if rule and rule[1] not in rules:
+            raise Unreadable(f"net {net_name(statement)}: rule {rule[1]} is not in NONDEFAULTRULES")
+        rule = rules[rule[1]] if rule and any(growth for _, _, growth in rules[rule[1]].values()) else None
+        grown += rule is not None and "+ ROUTED" in statement
+        special += f"    {special_wiring(statement, rule, vias)} ;\n"
+
     nets = f"NETS {len(free)} ;\n" + "".join(f"    {statement} ;\n" for statement in free) + "END NETS"
     text = text[:start] + nets + text[end:]
     header = re.search(r"^SPECIALNETS (\d+) ;$", text, re.MULTILINE)
     if not header:
         raise Unreadable("no SPECIALNETS section")
-    special = "".join(f"    {special_wiring(statement)} ;\n" for statement in held)
     text = (text[:header.start()] + f"SPECIALNETS {int(header[1]) + len(held)} ;\n" + special
             + text[header.end() + 1:])
     open(arguments.scratch, "w").write(text)
@@ -134,8 +209,9 @@ def hold(arguments):
     if len(kept) != len(wanted):
         raise Unreadable(f"{len(kept)} guides for {len(wanted)} nets to route")
     open(arguments.scratch_guides, "w").write("".join(f"{guide})\n" for guide in kept))
-    print(f"{len(held)} nets held as special nets, {len(free)} nets left to the router, "
-          f"{crossing} of them for a wire over a resized cell")
+    open(arguments.routed_list, "w").write("".join(f"{name}\n" for name in sorted(routed)))
+    print(f"{len(held)} nets held as special nets, {grown} of them grown to their rule's spacing, "
+          f"{len(free)} nets left to the router, {crossing} of them for a wire over a resized cell")
 
 
 def markers(path):
@@ -226,6 +302,8 @@ def main():
     command.add_argument("--guides", required=True)
     command.add_argument("--scratch", required=True)
     command.add_argument("--scratch-guides", required=True)
+    command.add_argument("--lef", required=True, help="technology LEF, for the spacing of each layer and the vias")
+    command.add_argument("--routed-list", required=True, help="file for the names of every net left to the router")
     command = commands.add_parser("violations", help="lists the nets of the markers that the base lacks")
     command.add_argument("--placed", required=True)
     command.add_argument("--round-report", required=True)

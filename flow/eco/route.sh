@@ -1,6 +1,7 @@
 #!/bin/sh
 # Routes the nets that ECO round $1 rewired, with every other net held, and
 # routes again the nets of any routing marker that the frozen base lacks.
+# Every net that went to the router is listed in round_$1_routed.nets.
 set -eu
 round=$1
 eco=$ECO_BUILD
@@ -8,6 +9,7 @@ scratch=$eco/scratch/round_${round}
 logs=$eco/logs/round_${round}
 cp $eco/round_${round}_placed.def ${scratch}_0.def
 cp $eco/round_${round}_placed.nets ${scratch}_1.nets
+: > ${scratch}_all.nets
 
 pass=1
 while [ -s ${scratch}_${pass}.nets ]; do
@@ -19,7 +21,9 @@ while [ -s ${scratch}_${pass}.nets ]; do
   cells=""
   if [ $pass -eq 1 ]; then cells="--cells $eco/round_${round}_placed.cells"; fi
   python3 flow/eco/held_nets.py hold --placed $previous --nets ${scratch}_${pass}.nets $cells \
-    --guides $eco/round_${round}_placed.guide --scratch ${scratch}_held.def --scratch-guides ${scratch}_held.guide
+    --guides $eco/round_${round}_placed.guide --scratch ${scratch}_held.def --scratch-guides ${scratch}_held.guide \
+    --lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef --routed-list ${scratch}_${pass}_routed.nets
+  cat ${scratch}_${pass}_routed.nets >> ${scratch}_all.nets
   ECO_OUTPUT=$eco/round_${round}_pass${pass} ECO_HELD_DEF=${scratch}_held.def ECO_HELD_GUIDES=${scratch}_held.guide \
     ECO_ROUTED_DEF=${scratch}_routed.def THREADS=$ECO_ROUTE_THREADS \
     openroad -threads $ECO_ROUTE_THREADS -no_init -no_splash -exit -log ${logs}_route_${pass}.log flow/eco/route.tcl >/dev/null
@@ -37,4 +41,5 @@ while [ -s ${scratch}_${pass}.nets ]; do
     --base-report ${scratch}_${pass}_base.rpt --output ${scratch}_$((pass + 1)).nets
   pass=$((pass + 1))
 done
+sort -u ${scratch}_all.nets > $eco/round_${round}_routed.nets
 echo "round $round: routed clean against the base's markers in $((pass - 1)) passes"
