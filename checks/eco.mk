@@ -33,7 +33,7 @@ ECO_LAST = $(lastword $(ECO_ROUNDS))
 eco_database = $(if $(filter 0,$(1)),$(ECO_FROZEN)/6_final,$(ECO)/round_$(1))
 eco_upstream = $(if $(filter 0,$(1)),$(ECO_FROZEN)/SHA256SUMS,$(ECO_STAMPS)/round_$(1).sha)
 
-.PHONY: eco-freeze eco-rounds eco-finish eco-signoff eco-validate eco-test $(addprefix eco-round-,$(ECO_ROUNDS))
+.PHONY: eco-freeze eco-rounds eco-finish eco-signoff eco-validate eco-test eco-test-spacing $(addprefix eco-round-,$(ECO_ROUNDS))
 
 # ECO STAMPS
 # The same content stamps as the stages of the base, kept in the ECO's folder.
@@ -116,7 +116,7 @@ $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),$(call eco_route,$(1)))
 $(ECO)/round_$(1).def $(ECO)/round_$(1).v: $(ECO)/round_$(1).odb
 
 $(ECO_STAMPS)/round_$(1)_checks.sha: $(ECO_STAMPS)/round_$(1).sha FORCE
-	$$(call eco_stamp,checks/eco_changes.py checks/slvt_share.tcl $(wildcard signoff/*.toml) $$<,MACRO_MASTERS ECO_PERIOD)
+	$$(call eco_stamp,checks/eco_changes.py checks/eco_clock_spacing.py checks/slvt_share.tcl $(wildcard signoff/*.toml) $$<,MACRO_MASTERS ECO_PERIOD)
 
 $(ECO_STAMPS)/round_$(1)_changes.ok: $(ECO_STAMPS)/round_$(1)_checks.sha | $(ECO)/round_$(1).def
 	python3 checks/eco_changes.py --base $(ECO_FROZEN)/6_final.def --previous $(call eco_database,$(2)).def \
@@ -137,11 +137,27 @@ $(ECO_STAMPS)/round_$(1)_signoff.ok: $(ECO_STAMPS)/round_$(1)_checks.sha $(ECO)/
 	touch $$@
 
 eco-round-$(1): $(ECO_STAMPS)/round_$(1)_changes.ok $(ECO_STAMPS)/round_$(1)_slvt.ok \
-  $(ECO_STAMPS)/round_$(1)_signoff.ok $(ECO_REPORTS)/round_$(1)_timing.txt
-	@cat $(ECO_REPORTS)/round_$(1)_changes.txt $(ECO_REPORTS)/round_$(1)_slvt.txt $(ECO_REPORTS)/round_$(1)_timing.txt
+  $(ECO_STAMPS)/round_$(1)_signoff.ok $(ECO_REPORTS)/round_$(1)_timing.txt $(call eco_spacing_ok,$(1))
+	@cat $(ECO_REPORTS)/round_$(1)_changes.txt $(ECO_REPORTS)/round_$(1)_slvt.txt $(ECO_REPORTS)/round_$(1)_timing.txt \
+	  $(if $(call eco_spacing_ok,$(1)),$(ECO_REPORTS)/round_$(1)_clock_spacing.txt)
+endef
+
+# CLOCK SPACING
+# A routed round's rerouted wires must keep each clock wire's spacing, the
+# rule's where the clock net has one. The router saw the held clock wires
+# only as grown shapes, and its own checker does not know the rule.
+ECO_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+eco_spacing_ok = $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),$(ECO_STAMPS)/round_$(1)_clock_spacing.ok)
+
+define eco_spacing
+$(ECO_STAMPS)/round_$(1)_clock_spacing.ok: $(ECO_STAMPS)/round_$(1)_checks.sha | $(ECO)/round_$(1).def
+	python3 checks/eco_clock_spacing.py --def $(ECO)/round_$(1).def --nets $(ECO)/round_$(1)_routed.nets \
+	  --lef $(ECO_TECH_LEF) --report $(ECO_REPORTS)/round_$(1)_clock_spacing.txt
+	touch $$@
 endef
 
 $(foreach step,0 $(ECO_ROUNDS),$(eval $(call eco_timing,$(step))))
+$(foreach step,$(ECO_ROUTED_ROUNDS),$(eval $(call eco_spacing,$(step))))
 $(foreach pair,$(filter-out :%,$(join $(ECO_ROUNDS),$(addprefix :,0 $(ECO_ROUNDS)))),\
   $(eval $(call eco_round,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 
@@ -178,7 +194,7 @@ eco-validate:
 # that moves one clock wire and a COMPONENTS line that the script cannot read,
 # while a 2% round passes.
 ECO_TEST = $(ECO)/test
-eco-test:
+eco-test: eco-test-spacing
 	@mkdir -p $(ECO_TEST)
 	python3 tests/cases/eco_changes/make_defs.py $(ECO_TEST)
 	python3 checks/eco_changes.py --base $(ECO_TEST)/base.def --previous $(ECO_TEST)/base.def \
@@ -193,5 +209,36 @@ eco-test:
 	  --round $(ECO_TEST)/clock_wire.def --report $(ECO_TEST)/clock_wire.txt --macros fakeram7_256x32; \
 	  test $$? -eq 1 || { echo "eco-test: a moved clock wire was not failed"; exit 1; }
 	@echo "eco-test: 2% moved passed; 4% moved, a moved clock wire and an unreadable line failed, as they must"
+
+# CLOCK SPACING ON BAD INPUTS
+# The good case holds every rerouted wire at exactly its spacing and must
+# pass. Each case with a miss moves one wire closer and must fail with
+# status 1, and each unreadable case must fail with status 2.
+ECO_SPACING_TEST = $(ECO_TEST)/clock_spacing
+ECO_SPACING_MISSES = m4_beside m5_beside m6_beside end_to_end via_pad corner patch leaf_beside \
+  taperrule_beside crossing after_virtual after_via untapered
+ECO_SPACING_UNREADABLE = unknown_word diagonal unknown_via unknown_rule star_first net_count
+ECO_SPACING_CHECK = python3 checks/eco_clock_spacing.py --lef $(ECO_TECH_LEF) --nets $(ECO_SPACING_TEST)/routed.nets
+eco-test-spacing:
+	python3 tests/cases/eco_clock_spacing/make_defs.py $(ECO_SPACING_TEST)
+	$(ECO_SPACING_CHECK) --def $(ECO_SPACING_TEST)/good.def --report $(ECO_SPACING_TEST)/good.txt
+	@for case in $(ECO_SPACING_MISSES); do \
+	  $(ECO_SPACING_CHECK) --def $(ECO_SPACING_TEST)/$$case.def --report $(ECO_SPACING_TEST)/$$case.txt > /dev/null; \
+	  test $$? -eq 1 || { echo "eco-test: clock spacing case $$case was not failed as a miss"; exit 1; }; \
+	  grep FAIL $(ECO_SPACING_TEST)/$$case.txt | head -1 | sed "s/^/$$case: /"; \
+	done
+	@for case in $(ECO_SPACING_UNREADABLE); do \
+	  $(ECO_SPACING_CHECK) --def $(ECO_SPACING_TEST)/$$case.def --report $(ECO_SPACING_TEST)/$$case.txt 2> /dev/null; \
+	  test $$? -eq 2 || { echo "eco-test: clock spacing case $$case was not failed as unreadable"; exit 1; }; \
+	  sed "s/^/$$case: /" $(ECO_SPACING_TEST)/$$case.txt; \
+	done
+	@python3 checks/eco_clock_spacing.py --lef $(ECO_TECH_LEF) --nets $(ECO_SPACING_TEST)/missing.nets \
+	  --def $(ECO_SPACING_TEST)/good.def --report $(ECO_SPACING_TEST)/missing.txt 2> /dev/null; \
+	  test $$? -eq 2 || { echo "eco-test: a rerouted net missing from the DEF was not failed"; exit 1; }
+	@python3 checks/eco_clock_spacing.py --lef $(ECO_TECH_LEF) --nets $(ECO_SPACING_TEST)/routed.nets \
+	  --def $(ECO_SPACING_TEST)/absent.def --report $(ECO_SPACING_TEST)/absent.txt 2> /dev/null; \
+	  test $$? -eq 2 || { echo "eco-test: a missing DEF was not failed"; exit 1; }
+	@echo "eco-test: the good clock spacing case passed; $(words $(ECO_SPACING_MISSES)) cases with a miss and" \
+	  "$(words $(ECO_SPACING_UNREADABLE)) unreadable cases, a missing net and a missing DEF failed, as they must"
 
 .DEFAULT_GOAL := $(goal_before_eco)
