@@ -532,21 +532,21 @@ def main():
     def microns(value):
         return f"{value / units:.3f}"
 
+    named = f"{rules[0]}" + (f" and {len(rules) - 1} more" if len(rules) > 1 else "") if rules else "none"
     lines = [
         f"ECO clock spacing in {arguments.def_file}",
         f"{len(set(names))} rerouted nets from {arguments.nets}, {len(clocks)} clock nets, {len(ruled)} of them with "
-        f"a non-default rule ({', '.join(rules) if rules else 'none'})",
+        f"a non-default rule ({named})",
         "Each pair is held to the larger spacing of its two shapes: the rule's on a clock wire, the LEF's on a",
         "tapered clock wire or a clock net without a rule. Vias count by their metal shapes.",
         "",
-        f"{'layer':<6} {'LEF':>6} " + " ".join(f"{rule:>10}" for rule in rules)
-        + f" {'rerouted':>9} {'clock':>7} {'pairs':>8} {'misses':>7}",
+        f"{'layer':<6} {'LEF':>6} {'rules':>12} {'rerouted':>9} {'clock':>7} {'pairs':>8} {'misses':>7}",
     ]
     for layer in sorted(counts, key=lambda name: list(geometry.width).index(name)):
         rerouted_count, clock_count, pairs, missed = counts[layer]
-        spacings = " ".join(f"{microns(geometry.rule_values(rule, layer)[1]):>10}" for rule in rules)
-        lines.append(f"{layer:<6} {microns(geometry.spacing[layer]):>6} {spacings} {rerouted_count:>9} {clock_count:>7} "
-                     f"{pairs:>8} {missed:>7}")
+        spacings = ",".join(microns(value) for value in sorted({geometry.rule_values(rule, layer)[1] for rule in rules}))
+        lines.append(f"{layer:<6} {microns(geometry.spacing[layer]):>6} {spacings or '-':>12} {rerouted_count:>9} "
+                     f"{clock_count:>7} {pairs:>8} {missed:>7}")
     total_pairs = sum(count[2] for count in counts.values())
     total_misses = sum(count[3] for count in counts.values())
     lines += ["", f"{'ok  ' if not total_misses else 'FAIL'} {total_pairs} pairs measured within each layer's largest spacing, "
