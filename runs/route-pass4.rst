@@ -3,8 +3,11 @@ Fourth back-end pass
 
 Run route-4 is the base of release 1.1. It keeps the frozen RTL of commit
 92b6c97, the floorplan, the macro placement and the power grid of route-3,
-and changes the clock tree stage and the post-route stage. This record
-holds what was found before the run. The run itself has not been made.
+and changes the clock tree stage and the post-route stage. It was built
+from an empty build folder by ``make gds`` with the flow of commit a69727d
+(the scripts of be0106a), and its finish and GDS stages were run again at
+commit 0c2b7cb, which removed the Vt stage. Synthesis gave route-3's
+netlist byte for byte (SHA-256 821a1938).
 
 Release 1.0 rebuilt
 -------------------
@@ -118,8 +121,51 @@ setup repair also missed these endpoints in 1.0. The post-route and Vt
 stages now read the SPEF before the SDC, as the reports and sign-off do.
 Whether the Vt stage is still needed is decided on route-4.
 
-Not done
---------
 
-Route-4, its before-and-after table against route-3, the ECO rounds from
-it and sign-off of both revisions have not been run.
+Route-4
+-------
+
+The tree stage of the run gave the same figures as the trial above, and
+global route the same as well (``4_cts.txt``, ``5_1_grt.txt``). Detailed
+routing ended with no violation, and the routed block's extracted figures
+were::
+
+    5_route at 840 ps, parasitics extracted
+      setup SS  WNS   -15.4 ps  TNS     -23.2 ps
+      hold  FF  WNS    -2.6 ps  TNS      -5.6 ps
+      clock-pin slew TT  worst 26.6 ps, 0 of 6009 pins over 60 ps (registers)
+      clock-pin slew TT  worst 42.2 ps, 0 of 57 pins over 60 ps (gates and macros)
+      detailed route violations 0
+
+The post-route round now reads what the report reads. It repaired 4 slew
+misses, setup and hold with 6 buffers, 36 resizes and 279 hold buffers,
+routed every signal net again with no violation, and its own check of the
+result agreed with the stage report::
+
+    round 1, extracted: setup SS -15.4 ps, hold FF -11.2 ps (with margins), slew misses 4, capacitance misses 0
+    round 1, repair: 320 cells new or resized, 569 nets changed, every signal net routed again
+    round 2, extracted: setup SS 7.2 ps, hold FF 6.2 ps (with margins), slew misses 0, capacitance misses 0
+
+    5_2_post at 840 ps, parasitics extracted
+      setup SS  WNS     7.2 ps  TNS       0.0 ps
+      hold  FF  WNS     6.2 ps  TNS       0.0 ps
+
+The Vt stage then had nothing to do::
+
+    before: setup SS 7.2 ps, hold FF 6.2 ps
+    pass 1: 0 swapped, 0 undone for hold, setup SS 7.2 ps, hold FF 6.2 ps
+    cells swapped to SLVT: 0
+
+In route-3 it mended the paths that the post-route round missed because it
+timed them without their setup uncertainty. With that corrected, the stage
+is no longer needed, so commit 0c2b7cb removed it and the finish stage now
+reads ``5_2_post.odb``. The finish stage run again on that database wrote
+a ``6_final.def`` and ``6_final.v`` byte-identical to those written through
+the Vt stage (SHA-256 1dbba1e6 and c60e34f8).
+
+Stage times at 8 threads on this machine: clock tree 1,629 s, global route
+1,984 s, detailed route 3,387 s (22.5 GB), post-route round 3,662 s
+(24.8 GB). The rebuild of 1.0 above ran on another machine, so the times
+are not compared. The clock tree stage now times three corners in its
+balance rounds, and global route repaired setup on 974 endpoints within
+its margin, which took most of that stage.
