@@ -108,7 +108,10 @@ $(ECO_STAMPS)/round_$(1).sha: $(call eco_upstream,$(2)) FORCE
 	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),ECO_ROUTE_THREADS ECO_ROUTE_PASSES))
 
 $(ECO)/round_$(1).odb: $(ECO_STAMPS)/round_$(1).sha | $(call eco_database,$(2)).odb $(ECO)/parasitics/round_$(2).spef
+	$(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),python3 flow/eco/held_nets.py clock-boxes --placed $(call eco_database,$(2)).def \
+	  --output $(ECO)/round_$(1)_clock.boxes)
 	ECO_INPUT=$(call eco_database,$(2)).odb ECO_SPEF=$(ECO)/parasitics/round_$(2).spef ECO_OUTPUT=$(ECO)/round_$(1) \
+	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),ECO_CLOCK_BOXES=$(ECO)/round_$(1)_clock.boxes) \
 	  CORNERS="$(STAGE_CORNERS)" $(ECO_ENV) $(TIMED) $(ECO_LOGS)/round_$(1).time \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1).log flow/eco/round_$(1).tcl >/dev/null
 $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),$(call eco_route,$(1)))

@@ -292,6 +292,20 @@ def splice(arguments):
     print(f"{len(arguments.nets_set)} routed nets spliced into {len(merged)}")
 
 
+def clock_boxes(arguments):
+    _, _, statements = sections(open(arguments.placed).read())
+    count = 0
+    with open(arguments.output, "w") as file:
+        for statement in statements:
+            if "+ USE CLOCK" in statement and "+ ROUTED" in statement:
+                for box in element_boxes(statement, {"M1", "M2"}):
+                    file.write(" ".join(str(value) for value in box) + "\n")
+                    count += 1
+    if not count:
+        raise Unreadable(f"no clock wire on M1 or M2 in {arguments.placed}")
+    print(f"{count} clock wire boxes on M1 and M2")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds every wire but those of an ECO round's nets while they are routed.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -315,11 +329,14 @@ def main():
     command.add_argument("--routed", required=True)
     command.add_argument("--output", required=True)
     command.add_argument("--boxes", required=True, help="file for the areas to check")
+    command = commands.add_parser("clock-boxes", help="lists a box around each clock wire on M1 and M2")
+    command.add_argument("--placed", required=True)
+    command.add_argument("--output", required=True)
     arguments = parser.parse_args()
     try:
         if arguments.command == "splice":
             arguments.nets_set = {line.strip() for line in open(arguments.nets) if line.strip()}
-        {"hold": hold, "splice": splice, "violations": violations}[arguments.command](arguments)
+        {"hold": hold, "splice": splice, "violations": violations, "clock-boxes": clock_boxes}[arguments.command](arguments)
     except (Unreadable, OSError) as error:
         print(f"held_nets: {error}", file=sys.stderr)
         return 1

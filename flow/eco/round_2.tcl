@@ -54,6 +54,50 @@ foreach net [$block getNets] {
   }
 }
 
+# CELLS UNDER CLOCK WIRES
+# A moved or resized cell has its M1 and M2 nets routed again, and a clock
+# wire over it would have to move too. Cells within 2 um across and a row
+# above or below a clock wire on M1 or M2 are therefore left alone, since
+# legalizing a larger cell can shift it that far.
+set bins {}
+set boxes [open $::env(ECO_CLOCK_BOXES)]
+while {[gets $boxes line] >= 0} {
+  lassign $line x1 y1 x2 y2
+  for {set column [expr {$x1 / 10000}]} {$column <= $x2 / 10000} {incr column} {
+    for {set row [expr {$y1 / 10000}]} {$row <= $y2 / 10000} {incr row} {
+      dict lappend bins $column,$row [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+close $boxes
+set near_clock 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $clock_cells [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - 2000}]
+  set y1 [expr {[$box yMin] - 270}]
+  set x2 [expr {[$box xMax] + 2000}]
+  set y2 [expr {[$box yMax] + 270}]
+  set hit 0
+  for {set column [expr {$x1 / 10000}]} {$column <= $x2 / 10000 && !$hit} {incr column} {
+    for {set row [expr {$y1 / 10000}]} {$row <= $y2 / 10000 && !$hit} {incr row} {
+      if {![dict exists $bins $column,$row]} continue
+      foreach wire [dict get $bins $column,$row] {
+        lassign $wire wx1 wy1 wx2 wy2
+        if {$wx1 < $x2 && $x1 < $wx2 && $wy1 < $y2 && $y1 < $wy2} {
+          set hit 1
+          break
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set clock_cells [$inst getName] 1
+    incr near_clock
+  }
+}
+utl::info FLW 123 "$near_clock cells near clock wires on M1 or M2 are left alone"
+
 # CELL FAMILIES
 # Drives of one function and flavour, without the barred x1p and xp sizes.
 set family_masters {}
