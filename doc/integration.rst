@@ -14,14 +14,31 @@ is signed off at 840 ps (1.19 GHz). The ECO revision takes that netlist to
 806 ps (1.24 GHz) by timing-ECO rounds of Vt swaps, sizing and buffering.
 A chip clocked at 1.24 GHz instantiates the ECO revision, and a chip
 clocked at 1.19 GHz instantiates the base revision. Timed at 806 ps by
-the flow's report after its last stage, run route-3 misses setup by
-24.7 ps at SS, so the base does not serve the faster chip.
+the flow's report after its last stage, run route-4 misses setup by
+26.8 ps at SS, so the base does not serve the faster chip.
 
-Base figures below come from run route-3, the routed base database (RTL of
-commit 92b6c97), and from its sign-off run of commit 3ed4760, which gave
-SIGNOFF PASS. Figures of the ECO revision come from its sign-off run of
-commit 61a60b6. Power and IR-drop figures rest on the typical-only
+These notes describe release 1.1. Base figures below come from run
+route-4, the routed base database (RTL of commit 92b6c97), and from its
+sign-off run of commit 0c2b7cb, which gave SIGNOFF PASS. Figures of the
+ECO revision come from its sign-off run with the files of commit 0e67afc. Power and IR-drop figures rest on the typical-only
 fakeram model and are estimates.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps 1.0's RTL, function, latency, pins, footprint,
+floorplan, macro placement, power grid and port budgets, so it replaces
+1.0 in place. Its netlist is a new freeze, and its views must not be
+mixed with 1.0's. For the chip, the changes are:
+
+- Every clock pin of the block is at most 60 ps at TT, clock gates and
+  macros included (42.2 ps worst in the base, against 106.3 ps in 1.0).
+- The tree has no dummy loads and no buffer without a load, so the
+  netlist carries 562 fewer cells that drive nothing.
+- The base's mean ``core_clk`` arrival at SS is 367.9 ps, against 367.1
+  ps in 1.0. The chip's clock balance must use the figures below.
+- Each Liberty view declares VDD and VSS as power and ground pins with a
+  voltage map, in place of plain inputs.
 
 Revisions
 ---------
@@ -37,14 +54,14 @@ item                             base                             ECO
 core clock period                840 ps                           806 ps
 request and response budgets     40% in and 45% out of 840 ps     the same shares of 806 ps
 pins, footprint, abstract LEF    297.162 x 152.28 um die          identical
-cell masters                     route-3 netlist                  3,643 cells changed in master,
-                                                                  3 removed, none added
-Liberty, netlist, SPEF, GDS      from route-3                     from the last ECO round
+cell masters                     route-4 netlist                  3,563 cells changed in master,
+                                                                  4 removed, none added
+Liberty, netlist, SPEF, GDS      from route-4                     from the last ECO round
 SDC                              func at 840 ps, shift            func at 806 ps, shift
 ================================ ================================ ================================
 
 Each ECO round may add or move at most 3% of the base's standard cells,
-which is 1,201 of route-3's 40,043 cells. The views of one revision
+which is 1,179 of route-4's 39,328 cells. The views of one revision
 belong together and are not mixed with those of the other, because the
 timing models differ with the changed cell masters.
 
@@ -96,7 +113,8 @@ signal pins and the M9 supply straps.
 Pins
 ----
 
-The table gives the pins of route-3's routed DEF (PINS section).
+The table gives the pins of route-4's routed DEF (PINS section), which are
+those of release 1.0.
 Coordinates are pin centres in um from the lower-left corner of the
 297.162 x 152.28 um die. Signal pins are 0.024 um wide and 0.084 um deep
 on a 0.096 um pitch, except ``clk``, which is 0.5 um deep. The buses of
@@ -147,19 +165,20 @@ Each clock has a balanced tree in the block. The port budgets below
 count from the mean clock arrival at the block's registers, so the chip
 must balance ``clk`` and ``ctl_clk`` to the block's pins earlier than to
 its own flops by these insertion delays. The figures are from the sign-off
-run of route-3 (commit 3ed4760):
+run of route-4 (commit 0c2b7cb):
 
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-core_clk    367.1 ps   277.2 ps   226.2 ps
-ctl_clk     120.2 ps   87.9 ps    69.4 ps
+core_clk    367.9 ps   277.2 ps   225.6 ps
+ctl_clk     119.2 ps   87.3 ps    68.9 ps
 =========== ========== ========== ==========
 
-All 148 port registers of ``core_clk`` are within 37.1 ps of the mean at SS in
+All 148 port registers of ``core_clk`` are within 34.8 ps of the mean at SS in
 the same run, against the limit of 42 ps at 840 ps and 40.3 ps at 806 ps.
 The ECO revision keeps the clock tree, and its sign-off run measures a mean
-``core_clk`` arrival of 367.1 ps at SS.
+``core_clk`` arrival of 367.9 ps at SS, with its port registers within
+34.8 ps of it.
 
 Resets
 ------
@@ -265,8 +284,8 @@ pitch east to west below them. The chip's bump array must feed each strap
 along its length, because the block's drop figure assumes ideal supplies on
 all 28 strap shapes.
 
-The sign-off run of route-3 (commit 3ed4760) gives a static drop of 1.380%
-on VDD (9.66 mV) and 1.381% on VSS (9.67 mV) at TT and 0.7 V, both worst at
+The sign-off run of route-4 (commit 0c2b7cb) gives a static drop of 1.379%
+on VDD (9.65 mV) and 1.380% on VSS (9.66 mV) at TT and 0.7 V, both worst at
 the S5 macro. The specification's limit is 2% per rail for the chip as a
 whole, and the drops of the chip's grid and of the block add. The block
 uses 69% of that budget, so the chip's grid from the bumps to the M9
@@ -290,16 +309,16 @@ all               19                   27.2 mW
 
 Sign-off adds these figures unscaled to each macro instance at both
 periods, so they are conservative for the base. With them, the sign-off
-run of route-3 gives 98.7 mW at TT on the testbench's sustained workload at
-840 ps, 90.6 mW of it in the macros. The ECO revision's sign-off run gives
-101.7 mW on the same workload at 806 ps.
+run of route-4 gives 98.1 mW at TT on the testbench's sustained workload at
+840 ps. The ECO revision's sign-off run gives
+101.0 mW on the same workload at 806 ps.
 
 Scan
 ----
 
 All flops are scan flops (``SDFHx1``) except the 16 synchronizer stages.
 Chains stay inside one clock domain. The chains below were traced and
-shifted by route-3's scan shift check (commit 3ed4760), 5,974 scan flops in
+shifted by route-4's scan shift check (commit 0c2b7cb), 5,974 scan flops in
 all. The ECO keeps the logic of the frozen netlist, which sign-off's frozen
 check holds, and with it the chains.
 

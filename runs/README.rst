@@ -165,9 +165,52 @@ scripts.
      - 0
      - 5,757 (40,040 cells)
 
-Route-3's and the ECO rounds' figures are the flow's own reports with
+   * - route-4
+     - 92b6c97
+     - GDS, sign-off
+     - 840
+     - +7.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 5,676 (39,328 cells)
+   * - route-4
+     - 92b6c97
+     - GDS
+     - 806
+     - -26.8
+     - -6,035
+     - +6.2
+     - 0
+     - 0
+     - 5,676
+
+   * - eco-1 (1.1)
+     - 92b6c97
+     - ECO round 1
+     - 806
+     - -10.4
+     - -14.1
+     - +5.0
+     - n/a
+     - 0
+     - 5,676 (39,328 cells)
+   * - eco-2 (1.1)
+     - 92b6c97
+     - ECO round 2, GDS, sign-off
+     - 806
+     - +5.5
+     - 0
+     - +4.7
+     - n/a
+     - 0
+     - 5,676 (39,324 cells)
+
+Route-3's, route-4's and the ECO rounds' figures are the flow's own reports with
 extracted parasitics; the sign-off figures are in their records. The ECO
-rounds start from route-3's database and keep its netlist's logic.
+rounds of release 1.0 start from route-3's database, and those of release
+1.1 from route-4's, and each keeps its base netlist's logic.
 
 Records of the runs that decided something:
 
@@ -179,3 +222,6 @@ Records of the runs that decided something:
 - ``route-pass3.rst``: the third pass, rebuilt from an empty build folder,
   with the repair after routing and the Vt stage.
 - ``eco-806.rst``: the two ECO rounds that take route-3 to 806 ps.
+- ``route-pass4.rst``: the fourth pass, the base of release 1.1, with the
+  corrected clock tree and post-route stages and without the Vt stage.
+- ``eco-806-route4.rst``: the ECO rounds of release 1.1 on route-4.

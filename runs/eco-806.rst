@@ -1,6 +1,9 @@
 ECO revision at 806 ps
 ======================
 
+This is the record of release 1.0. The rounds of release 1.1 on route-4
+are in ``eco-806-route4.rst``.
+
 The ECO revision takes the frozen base, run route-3 (the database that
 ``doc/plan.rst`` declares at netlist freeze), from 840 ps to 806 ps. Each
 round is a script under ``flow/eco/`` that ``make eco-rounds`` runs on the

@@ -169,3 +169,65 @@ Stage times at 8 threads on this machine: clock tree 1,629 s, global route
 are not compared. The clock tree stage now times three corners in its
 balance rounds, and global route repaired setup on 974 endpoints within
 its margin, which took most of that stage.
+
+Before and after
+----------------
+
+Route-3's column is the 1.0 release (its records, and the own checks on its
+rebuilt final database above). Route-4's figures come from its final stage
+report, from the own checks on the final database with the hand-off SPEF
+(``make checks``), and from the sign-off run with ``--record`` at commit
+0c2b7cb, which gave::
+
+    SIGNOFF PASS farad_mle-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ===================== =====================
+figure                              route-3 (1.0)         route-4 (1.1)
+=================================== ===================== =====================
+setup WNS at SS, 840 ps, sign-off   +9.3 ps               +7.2 ps
+setup WNS at SS, 806 ps, report     -24.7 ps              -26.8 ps
+hold WNS at FF, sign-off            +7.8 ps               +6.2 ps
+hold WNS at SS, sign-off            not kept              +16.8 ps
+data slew, capacitance              no pin over           no pin over
+clock-pin slew at TT, registers     24.6 ps               23.6 ps
+clock-pin slew at TT, clock gates   106.3 ps, 5 over 60   42.2 ps, 0 over
+clock-pin slew at TT, macros        27.2 ps               27.2 ps
+port registers off the mean, SS     37.1 ps (at most 42)  34.8 ps
+cells that drive nothing            562                   0
+post-route stage's own setup figure -1.8 ps (report -9.7) +7.2 ps (report +7.2)
+cells, routed                       40,043                39,328
+SLVT share of cells                 10.1%                 10.09%
+cell area, sign-off                 5,757.3 um2           5,676.4 um2
+wire length, sign-off               380,590 um            380,364 um
+static IR drop, VDD and VSS         1.38%, 1.38%          1.38%, 1.38%
+power in the workload, TT           98.7 mW               98.1 mW
+detailed route violations           0                     0
+mutants, coverage                   28 of 30, 19 of 20,   the same
+                                    100% and 100%
+=================================== ===================== =====================
+
+Power and IR drop rest on the fakeram typical-only model and are
+estimates. Of the 715 fewer cells, 562 are the dummy loads and loadless
+buffers that the tree stage no longer leaves. The rest come from the
+repair stages, which met a different tree.
+
+A second full run with ``--release`` at commit 9b8535d, after the figures
+were recorded, gave::
+
+    SIGNOFF PASS farad_mle-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks pass on the final database: scan shift through
+all 16 chains (440 cycles, 5,974 scan flops), the four-state reset
+simulation on the RTL and the netlist, SLVT share 10.09%, starting
+utilization 52.00%, the port registers at SS, TT and FF, every clock pin
+under 60 ps at TT, no cell without a load, and the six Liberty views with
+VDD and VSS as pg_pins.
+
+Not checked
+-----------
+
+- The tree stage's repeaters were placed by ``insert_buffer`` beside each
+  slow pin, and the balance then moved them like any branch. Their effect
+  on the tree's insertion delay (367.9 ps mean at SS, against 367.1 ps in
+  1.0) was not studied further.
+- Route-4 has not been rebuilt from a fresh clone.
