@@ -439,7 +439,9 @@ Netlist freeze
 --------------
 
 Release 1.1 is frozen on the route-4 database, built from an empty build
-folder by the flow of commit be0106a (``runs/route-pass4.rst``). Its RTL
+folder by the flow of commit be0106a and finished by that of commit
+0c2b7cb, which removed the Vt stage and wrote the same final DEF
+(``runs/route-pass4.rst``). It is signed off at commit 9b8535d. Its RTL
 is the frozen 92b6c97, as in 1.0. The clock tree stage changed, so the
 base netlist differs from 1.0's in its clock buffers and in what the
 repair stages then added, and the ECO rounds of 1.1 start from this
