@@ -123,6 +123,11 @@ power in the workload              101.0 mW at TT (estimate)
 frozen and equivalence             0 changes, all registers and outputs equal
 ================================== ==========================================
 
+A second full run with ``--release`` at commit fb9644f, after the figures
+were recorded, gave::
+
+    SIGNOFF PASS farad_mle-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The worst setup path is the S3 address path that the round mended. The
 round's own report read +5.5 ps on it with the flow's extraction, and
 sign-off reads +0.7 ps. The project's own checks pass on the same
