@@ -33,7 +33,7 @@ ECO_LAST = $(lastword $(ECO_ROUNDS))
 eco_database = $(if $(filter 0,$(1)),$(ECO_FROZEN)/6_final,$(ECO)/round_$(1))
 eco_upstream = $(if $(filter 0,$(1)),$(ECO_FROZEN)/SHA256SUMS,$(ECO_STAMPS)/round_$(1).sha)
 
-.PHONY: eco-freeze eco-rounds eco-finish eco-signoff eco-validate eco-test eco-test-spacing $(addprefix eco-round-,$(ECO_ROUNDS))
+.PHONY: eco-freeze eco-rounds eco-finish eco-signoff eco-validate eco-test eco-test-spacing eco-test-tech $(addprefix eco-round-,$(ECO_ROUNDS))
 
 # ECO STAMPS
 # The same content stamps as the stages of the base, kept in the ECO's folder.
@@ -105,7 +105,7 @@ define eco_round
 $(ECO_STAMPS)/round_$(1).sha: $(call eco_upstream,$(2)) FORCE
 	$$(call eco_stamp,flow/eco/round_$(1).tcl flow/open.tcl $(SDC_FILES) $$< \
 	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),flow/eco/route.sh flow/eco/route.tcl flow/eco/load.tcl flow/eco/check.tcl flow/eco/held_nets.py),$(ECO_SETTINGS) \
-	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),ECO_ROUTE_THREADS ECO_ROUTE_PASSES))
+	  $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),ECO_ROUTE_THREADS ECO_ROUTE_PASSES M8_RESISTANCE M9_RESISTANCE))
 
 $(ECO)/round_$(1).odb: $(ECO_STAMPS)/round_$(1).sha | $(call eco_database,$(2)).odb $(ECO)/parasitics/round_$(2).spef
 	$(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),python3 flow/eco/held_nets.py clock-boxes --placed $(call eco_database,$(2)).def \
@@ -119,7 +119,8 @@ $(if $(filter $(1),$(ECO_ROUTED_ROUNDS)),$(call eco_route,$(1)))
 $(ECO)/round_$(1).def $(ECO)/round_$(1).v: $(ECO)/round_$(1).odb
 
 $(ECO_STAMPS)/round_$(1)_checks.sha: $(ECO_STAMPS)/round_$(1).sha FORCE
-	$$(call eco_stamp,checks/eco_changes.py checks/eco_clock_spacing.py checks/slvt_share.tcl $(wildcard signoff/*.toml) $$<,MACRO_MASTERS ECO_PERIOD)
+	$$(call eco_stamp,checks/eco_changes.py checks/eco_clock_spacing.py checks/slvt_share.tcl checks/tech_rc.tcl \
+	  $(wildcard signoff/*.toml) $$<,MACRO_MASTERS ECO_PERIOD)
 
 $(ECO_STAMPS)/round_$(1)_changes.ok: $(ECO_STAMPS)/round_$(1)_checks.sha | $(ECO)/round_$(1).def
 	python3 checks/eco_changes.py --base $(ECO_FROZEN)/6_final.def --previous $(call eco_database,$(2)).def \
@@ -131,6 +132,13 @@ $(ECO_STAMPS)/round_$(1)_slvt.ok: $(ECO_STAMPS)/round_$(1)_checks.sha | $(ECO)/r
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1)_slvt.log checks/slvt_share.tcl >/dev/null
 	touch $$@
 
+# The round's layer and via resistance and capacitance must equal the frozen
+# base's, since the round's extraction and the hand-off SPEF read them.
+$(ECO_STAMPS)/round_$(1)_tech.ok: $(ECO_STAMPS)/round_$(1)_checks.sha | $(ECO)/round_$(1).odb
+	CHECK_ODB=$(ECO)/round_$(1).odb CHECK_REFERENCE_ODB=$(ECO_FROZEN)/6_final.odb CHECK_REPORT=$(ECO_REPORTS)/round_$(1)_tech_rc.txt \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/round_$(1)_tech_rc.log checks/tech_rc.tcl >/dev/null
+	touch $$@
+
 # Sign-off's own equivalence and frozen checks, with the round's database as
 # the final layout and the frozen base's netlist in place of the synthesized one.
 $(ECO_STAMPS)/round_$(1)_signoff.ok: $(ECO_STAMPS)/round_$(1)_checks.sha $(ECO)/design.json | $(ECO)/round_$(1).odb
@@ -139,9 +147,10 @@ $(ECO_STAMPS)/round_$(1)_signoff.ok: $(ECO_STAMPS)/round_$(1)_checks.sha $(ECO)/
 	  status=$$$$?; cat $(ECO_REPORTS)/round_$(1)_signoff.txt; exit $$$$status
 	touch $$@
 
-eco-round-$(1): $(ECO_STAMPS)/round_$(1)_changes.ok $(ECO_STAMPS)/round_$(1)_slvt.ok \
+eco-round-$(1): $(ECO_STAMPS)/round_$(1)_changes.ok $(ECO_STAMPS)/round_$(1)_slvt.ok $(ECO_STAMPS)/round_$(1)_tech.ok \
   $(ECO_STAMPS)/round_$(1)_signoff.ok $(ECO_REPORTS)/round_$(1)_timing.txt $(call eco_spacing_ok,$(1))
-	@cat $(ECO_REPORTS)/round_$(1)_changes.txt $(ECO_REPORTS)/round_$(1)_slvt.txt $(ECO_REPORTS)/round_$(1)_timing.txt \
+	@cat $(ECO_REPORTS)/round_$(1)_changes.txt $(ECO_REPORTS)/round_$(1)_slvt.txt $(ECO_REPORTS)/round_$(1)_tech_rc.txt \
+	  $(ECO_REPORTS)/round_$(1)_timing.txt \
 	  $(if $(call eco_spacing_ok,$(1)),$(ECO_REPORTS)/round_$(1)_clock_spacing.txt)
 endef
 
@@ -197,7 +206,7 @@ eco-validate:
 # that moves one clock wire and a COMPONENTS line that the script cannot read,
 # while a 2% round passes.
 ECO_TEST = $(ECO)/test
-eco-test: eco-test-spacing
+eco-test: eco-test-spacing eco-test-tech
 	@mkdir -p $(ECO_TEST)
 	python3 tests/cases/eco_changes/make_defs.py $(ECO_TEST)
 	python3 checks/eco_changes.py --base $(ECO_TEST)/base.def --previous $(ECO_TEST)/base.def \
@@ -243,5 +252,26 @@ eco-test-spacing:
 	  test $$? -eq 2 || { echo "eco-test: a missing DEF was not failed"; exit 1; }
 	@echo "eco-test: the good clock spacing case passed; $(words $(ECO_SPACING_MISSES)) cases with a miss and" \
 	  "$(words $(ECO_SPACING_UNREADABLE)) unreadable cases, a missing net and a missing DEF failed, as they must"
+
+# LAYER RESISTANCE ON A BAD INPUT
+# The floorplan's database was read from the LEF alone and has no layer or via
+# resistance: compared with the frozen base it must fail with status 1, and a
+# missing database must fail with status 2. The frozen base against itself
+# must pass.
+ECO_TECH_TEST = $(ECO_TEST)/tech_rc
+ECO_TECH_CHECK = $(ECO_OPENROAD) checks/tech_rc.tcl
+eco-test-tech:
+	@mkdir -p $(ECO_TECH_TEST)
+	CHECK_ODB=$(ECO_FROZEN)/6_final.odb CHECK_REFERENCE_ODB=$(ECO_FROZEN)/6_final.odb \
+	  CHECK_REPORT=$(ECO_TECH_TEST)/same.txt $(ECO_TECH_CHECK) > /dev/null
+	@CHECK_ODB=$(BUILD_DIR)/2_1_floorplan.odb CHECK_REFERENCE_ODB=$(ECO_FROZEN)/6_final.odb \
+	  CHECK_REPORT=$(ECO_TECH_TEST)/floorplan.txt $(ECO_TECH_CHECK) > /dev/null; \
+	  test $$? -eq 1 || { echo "eco-test: a database without layer resistance was not failed"; exit 1; }; \
+	  tail -2 $(ECO_TECH_TEST)/floorplan.txt | head -1 | sed 's/^/floorplan: /'
+	@CHECK_ODB=$(ECO_TECH_TEST)/absent.odb CHECK_REFERENCE_ODB=$(ECO_FROZEN)/6_final.odb \
+	  CHECK_REPORT=$(ECO_TECH_TEST)/absent.txt $(ECO_TECH_CHECK) > /dev/null 2>&1; \
+	  test $$? -eq 2 || { echo "eco-test: a missing database was not failed"; exit 1; }
+	@echo "eco-test: the frozen base against itself passed; the floorplan's database without layer resistance" \
+	  "and a missing database failed, as they must"
 
 .DEFAULT_GOAL := $(goal_before_eco)

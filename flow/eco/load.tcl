@@ -5,6 +5,16 @@ source [file join [file dirname [info script]] .. open.tcl]
 set output $::env(ECO_OUTPUT)
 read_def $::env(ECO_JOINED_DEF)
 set block [ord::get_db_block]
+
+# LAYER RESISTANCE AND CAPACITANCE
+# read_def takes the technology from the LEF, which gives no layer or via
+# resistance. The base's stages set them from the platform's figures and the
+# PDN stage's M8 and M9 values, and extraction reads the via resistance from
+# the database, so the round's database gets the same values as the base's.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $::env(M8_RESISTANCE)
+set_layer_rc -layer M9 -resistance $::env(M9_RESISTANCE)
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
