@@ -20,7 +20,9 @@ the flow's report after its last stage, run route-4 misses setup by
 These notes describe release 1.1. Base figures below come from run
 route-4, the routed base database (RTL of commit 92b6c97), and from its
 sign-off run of commit 0c2b7cb, which gave SIGNOFF PASS. Figures of the
-ECO revision come from its sign-off run with the files of commit 0e67afc. Power and IR-drop figures rest on the typical-only
+ECO revision come from its sign-off run with the files of commit 0e67afc,
+which a run at commit ae1d8e3, after round 2 was run again with the via
+resistance, repeated with the same figures. Power and IR-drop figures rest on the typical-only
 fakeram model and are estimates.
 
 Changes from release 1.0
@@ -39,6 +41,14 @@ mixed with 1.0's. For the chip, the changes are:
   ps in 1.0. The chip's clock balance must use the figures below.
 - Each Liberty view declares VDD and VSS as power and ground pins with a
   voltage map, in place of plain inputs.
+- The ECO revision's SPEF and Liberty views include the via resistance.
+  Release 1.0's ECO views, and those of commit 496f181, were extracted
+  from a database without it. In 496f181's views the clock to
+  ``rsp_valid`` was 11.7 ps shorter at SS and at FF than in the present
+  ones, and their SDC named the reference register of the port budgets
+  from the mean ``core_clk`` arrival on the same parasitics, 360.3 ps at
+  SS against sign-off's 367.9 ps. 1.0's ECO views were not measured
+  again. Use neither.
 
 Revisions
 ---------

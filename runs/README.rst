@@ -200,15 +200,19 @@ scripts.
      - 92b6c97
      - ECO round 2, GDS, sign-off
      - 806
-     - +5.5
+     - +0.7
      - 0
-     - +4.7
+     - +5.0
      - n/a
      - 0
      - 5,676 (39,324 cells)
 
 Route-3's, route-4's and the ECO rounds' figures are the flow's own reports with
-extracted parasitics; the sign-off figures are in their records. The ECO
+extracted parasitics; the sign-off figures are in their records. The row
+eco-2 (1.1) is round 2 run again at commit ae1d8e3, with the via
+resistance in its database; without it, at commit 0e67afc, the same cells
+and wires read +5.5 and +4.7 ps. Release 1.0's eco-2 row reads its
+database without via resistance, about 5 ps above sign-off's +7.3 ps. The ECO
 rounds of release 1.0 start from route-3's database, and those of release
 1.1 from route-4's, and each keeps its base netlist's logic.
 

@@ -3,7 +3,9 @@ ECO revision at 806 ps, release 1.1
 
 Release 1.1 runs the ECO rounds of ``runs/eco-806.rst`` on its own frozen
 base, run route-4 (``runs/route-pass4.rst``), by ``make eco-finish`` at
-commit 0c2b7cb, with round 2 run again at commit 0e67afc. The rounds'
+commit 0c2b7cb, with round 2 run again at commit 0e67afc and, with the
+same cells and wires, at commit ae1d8e3 (see "Via resistance in round 2's
+database" below). The rounds'
 scripts choose every move, so the moves differ from 1.0's. The clock
 tree, the pins, the floorplan and the macros stay as route-4 left them.
 
@@ -80,8 +82,8 @@ Results
 ======================================= ================ ================
 figure                                  round 1          round 2
 ======================================= ================ ================
-setup WNS at SS, 806 ps, round report   -10.4 ps         +5.5 ps
-hold WNS at FF, round report            +5.0 ps          +4.7 ps
+setup WNS at SS, 806 ps, round report   -10.4 ps         +0.7 ps
+hold WNS at FF, round report            +5.0 ps          +5.0 ps
 cells added against the previous round  0                0
 cells removed                           0                4
 cells moved                             0                1
@@ -93,14 +95,19 @@ SLVT share of cells                     19.14%           19.13%
 equivalence to the frozen netlist       pass             pass
 frozen check                            pass             pass
 rerouted wires below clock spacing      none routed      0 in 48 pairs
-round time at 4 threads                 143 s            181 s, routing
-                                                         618 s at 8
+layer and via R and C against the base  equal            equal
+round time at 4 threads                 143 s            173 s, routing
+                                                         753 s at 8
 ======================================= ================ ================
 
 The counts come from ``checks/eco_changes.py`` on each round's DEF
-against the previous round and the frozen base, and the equivalence and
-frozen rows from sign-off's ``equiv`` and ``frozen`` checks run on each
-round by ``make eco-rounds``.
+against the previous round and the frozen base, the equivalence and
+frozen rows from sign-off's ``equiv`` and ``frozen`` checks, and the R and
+C row from ``checks/tech_rc.tcl``, each run on each round by ``make
+eco-rounds``. The round-2 figures are those of the run at commit ae1d8e3;
+the run at commit 0e67afc wrote the same DEF and netlist, byte for byte,
+and its report read +5.5 ps of setup and +4.7 ps of hold without via
+resistance.
 
 Sign-off
 --------
@@ -129,22 +136,87 @@ were recorded, gave::
     SIGNOFF PASS farad_mle-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The worst setup path is the S3 address path that the round mended. The
-round's own report read +5.5 ps on it with the flow's extraction, and
-sign-off reads +0.7 ps. The project's own checks pass on the same
-database (``make checks`` with the ECO inputs): scan shift through all 16
-chains, the reset simulation on the netlist, SLVT share 19.13%, port
-registers at SS, TT and FF, clock-gate pins 39.3 ps and macro pins 25.4 ps
-at TT, no cell without a load, and the six Liberty views with VDD and VSS
-as pg_pins.
+round's own report reads +0.7 ps on it at commit ae1d8e3, as sign-off
+does. The project's own checks pass on the database of that commit
+(``make checks`` with the ECO inputs): scan shift through all 16 chains,
+the reset simulation on the netlist, SLVT share 19.13%, port registers at
+SS, TT and FF (mean ``core_clk`` arrival 367.9 ps at SS, port registers
+within 34.8 ps of it), clock pins at TT of 23.9 ps on registers, 42.2 ps
+on clock gates and 27.2 ps on macros, no cell without a load, and the six
+Liberty views with VDD and VSS as pg_pins.
 
-The own clock-slew check reads the worst register clock pin as 20.5 ps
-(``u_readback.readback_word[38]_reg``), where sign-off reads 23.9 ps at
-``u_probe.overflow_bank[0].held_entries[13]_reg``. On the base the two
-agree (23.6 ps at that pin). The cause of the 3 ps difference on the ECO
-database was not found.
+Via resistance in round 2's database
+------------------------------------
+
+On the database of commit 0e67afc the own clock-slew check read the worst
+register clock pin as 20.5 ps, where sign-off read 23.9 ps, and the own
+checks read the gate and macro pins 3 and 2 ps below the base's, on a
+clock tree that the round had not changed. At one register the driver's
+output slew was the same and the wire delay was not::
+
+    base   15.90   6.04  318.66 ^ u_probe.overflow_bank[0].held_entries[13]_reg/CLK
+    ECO    15.77   3.26  308.47 ^ u_probe.overflow_bank[0].held_entries[13]_reg/CLK
+
+The net's wires are the same in both DEFs and its total capacitance in
+both SPEFs is 3.30 fF, but the ECO SPEF has 37 resistors on it against 50
+in the base's, 617 ohm in all against 1,600: the 17.2 ohm vias are
+missing. The databases' technologies differ::
+
+    base   V1 CUT R=17.2   M2 ROUTING R=0.8321598021010015 ...
+    ECO    V1 CUT R=0.0    M2 ROUTING R=0.0 ...
+
+Round 2 builds its database from the joined DEF (``flow/eco/load.tcl``),
+and a database read from the LEF and a DEF has no layer or via
+resistance. The base's stages set them from the platform's figures,
+extraction reads the via resistance from the database, and sign-off sets
+its own cut resistance before it extracts. So sign-off's figures were
+right, and everything that the flow extracted from round 2's database was
+not: round 2's own timing report (+5.5 ps against sign-off's +0.7), the
+ECO revision's hand-off SPEF and its Liberty views, and the own clock
+checks. Round 2's repair itself read round 1's SPEF, which has the via
+resistance. Release 1.0's round 2 used the same script, and its report
+read 5.5 ps above its sign-off as well (``runs/eco-806.rst``).
+
+Commit ae1d8e3 sources the platform's RC figures and the PDN stage's M8
+and M9 values in ``load.tcl``, as the base's stages do, and adds
+``checks/tech_rc.tcl``, which compares every layer's resistance and
+capacitance with the frozen base's. Each ECO round now runs it, and
+``make eco-test`` sees it fail on the floorplan's database::
+
+    floorplan: 20 layers compared (8 vias with resistance in the reference), 17 differ
+
+Round 2's database of commit 0e67afc failed it in the same way. Round 2
+then ran again: the same DEF and netlist, byte for byte, 0 differing
+layers, and these figures:
+
+======================================= ================ ================
+figure                                  commit 0e67afc   commit ae1d8e3
+======================================= ================ ================
+round 2 report, setup at SS             +5.5 ps          +0.7 ps
+round 2 report, hold at FF              +4.7 ps          +5.0 ps
+own clock pins at TT, registers         20.5 ps          23.9 ps
+own clock pins at TT, gates             39.3 ps          42.2 ps
+own clock pins at TT, macros            25.4 ps          27.2 ps
+own mean ``core_clk`` arrival at SS     360.3 ps         367.9 ps
+own port registers off the mean at SS   31.2 ps          34.8 ps
+``func`` view at SS, clock to output    503.0 ps         514.8 ps
+``func`` view at FF, clock to output    301.0 ps         312.7 ps
+======================================= ================ ================
+
+Clock to output is the first entry of the rising table from ``clk`` to
+``rsp_valid`` in the hand-off Liberty view. The new figures agree with sign-off's (23.9 ps, a mean of 367.9 ps and
+34.8 ps), and the ECO views' clock-to-output now equals the base's to
+within 0.01 ps on that output. The views of commit 0e67afc showed the
+chip an output about 12 ps earlier than it comes, and their SDC chose the
+port budgets' reference register from a mean arrival 7.6 ps below
+sign-off's (``u_readback.readback_word[77]_reg`` for ``core_clk``, now
+``u_table_port.u_core_cmd.stage_word[193]_reg``).
 
 Not checked
 -----------
+
+- Release 1.0's ECO views were not extracted again, so their error was
+  not measured.
 
 - The exclusion around clock wires is wider than needed. It was not
   narrowed, since round 2 met the period with it.

@@ -156,3 +156,10 @@ Sign-off reads the S3 address path about 5 ps below the flow's own timing
 (+7.3 against +12.8 ps), as in the first try at a 5 ps target, where it
 read +1.7 ps against +6.8 ps. The first try also failed the routing and DRC
 checks on 11 corner-spacing markers, which the checker passes now catch.
+
+Release 1.1 found the cause of the 5 ps (``runs/eco-806-route4.rst``,
+"Via resistance in round 2's database"): round 2's database is built from
+a DEF and had no via resistance, so the flow's extraction of it left the
+vias out, while sign-off sets its own. The ECO revision's hand-off SPEF and
+Liberty views of this release were extracted from that database too. They
+were not extracted again, so their error in this release was not measured.
