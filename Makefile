@@ -202,7 +202,8 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
 # SIGN-OFF
 # The full run and the project's own checks both run, and either can fail the target.
 # Both revisions are judged, each with the project's own checks. SIGNOFF_FLAGS
-# can add --release and --record.
+# can add --release, or --record in a run of its own: sign-off refuses the two
+# together, since a release compares its figures with the record.
 ECO_CHECKS = CHECK_NETLIST=$(ECO)/6_final.v CHECK_ODB=$(ECO)/6_final.odb CHECK_SPEF=$(ECO)/handoff/farad_mle.spef \
   CHECK_HANDOFF=$(ECO)/handoff CLOCK_PERIOD=$(ECO_PERIOD) CHECKS_OUT=build/checks/eco
 signoff: handoff

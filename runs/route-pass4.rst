@@ -223,6 +223,30 @@ utilization 52.00%, the port registers at SS, TT and FF, every clock pin
 under 60 ps at TT, no cell without a load, and the six Liberty views with
 VDD and VSS as pg_pins.
 
+Fresh-clone rebuild
+-------------------
+
+A fresh clone of commit ae1d8e3, with an empty build folder, sharing the
+machine in its first two hours with an ECO rebuild, a sign-off run and a
+CI run of the working build, rebuilt route-4 and its ECO rounds by
+``make signoff`` at 8 threads. Its ``6_final.def`` (SHA-256 1dbba1e6...)
+and ``6_final.v`` (c60e34f8...) equal route-4's, byte for byte, and the
+post-route stage read the same two rounds::
+
+    round 1, extracted: setup SS -15.4 ps, hold FF -11.2 ps (with margins), slew misses 4, capacitance misses 0
+    round 2, extracted: setup SS 7.2 ps, hold FF 6.2 ps (with margins), slew misses 0, capacitance misses 0
+
+Stage times in that run: placement 326 s, clock tree 1,352 s, global
+route 1,271 s, detailed route 3,586 s (22.6 GB), post-route round 1
+3,525 s (24.5 GB), ECO rounds 167 s and 163 s with 675 s of routing, and
+4.1 hours for the whole target. Sign-off with ``--release`` on that
+clone gave::
+
+    SIGNOFF PASS farad_mle-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record check within 2% of ``runs/signoff.csv`` (21 of 21
+figures). The lock check finds no locked limits in the clone's folder.
+
 Not checked
 -----------
 
@@ -230,4 +254,3 @@ Not checked
   slow pin, and the balance then moved them like any branch. Their effect
   on the tree's insertion delay (367.9 ps mean at SS, against 367.1 ps in
   1.0) was not studied further.
-- Route-4 has not been rebuilt from a fresh clone.
