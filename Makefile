@@ -11,7 +11,7 @@ export ENTRIES_PER_BUCKET CLOCK_PERIOD VT_LIST DONT_USE_CELLS
 export ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUFFER_CELL
 export CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PAIR_CHANNEL WAY_CHANNEL
 export MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
-export M8_RESISTANCE M9_RESISTANCE
+export M8_RESISTANCE M9_RESISTANCE SPARE_PITCH SPARE_REACH
 export FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MAX_WIRE CTS_LEAF_BUFFER GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER CTS_CORNERS CLOCK_PIN_SLEW CTS_REPEATER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY REPAIR_MARGIN REPAIR_MAX_FANOUT ROUTING_ADJUSTMENTS FILL_CELLS
 export POST_ROUTE_ROUNDS POST_REPAIR_MARGIN
@@ -27,6 +27,7 @@ SYNTH_SETTINGS = DESIGN_SYNTH ENTRIES_PER_BUCKET CLOCK_PERIOD VT_LIST DONT_USE_C
 FLOORPLAN_SETTINGS = CLOCK_PERIOD FLOW_SDC CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PAIR_CHANNEL WAY_CHANNEL \
   MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 PDN_SETTINGS = M8_RESISTANCE M9_RESISTANCE
+SPARE_SETTINGS = VT_LIST SPARE_PITCH SPARE_REACH
 PLACE_SETTINGS = CLOCK_PERIOD FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_MAX_FANOUT
 SCAN_SETTINGS = CLOCK_PERIOD FLOW_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CTS_SETTINGS = CLOCK_PERIOD FLOW_SDC STAGE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
@@ -41,7 +42,7 @@ REPORT_SETTINGS = FLOW_SDC REPORT_CORNERS
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -o
 
-.PHONY: all synth floorplan pdn place scan cts route post finish gds handoff signoff clean FORCE ci
+.PHONY: all synth floorplan pdn spares place scan cts route post finish gds handoff signoff clean FORCE ci
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -65,7 +66,10 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 $(STAMPS)/pdn.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,flow/pdn.tcl flow/open.tcl $<,$(PDN_SETTINGS))
 
-$(STAMPS)/place.sha: $(STAMPS)/pdn.sha FORCE
+$(STAMPS)/spares.sha: $(STAMPS)/pdn.sha FORCE
+	$(call stamp,flow/spares.tcl flow/open.tcl $<,$(SPARE_SETTINGS))
+
+$(STAMPS)/place.sha: $(STAMPS)/spares.sha FORCE
 	$(call stamp,flow/place.tcl flow/scan_swap.tcl flow/open.tcl $(SDC_FILES) $<,$(PLACE_SETTINGS))
 
 $(STAMPS)/place_report.sha: $(STAMPS)/place.sha FORCE
@@ -112,10 +116,16 @@ pdn: $(BUILD_DIR)/2_2_pdn.odb
 $(BUILD_DIR)/2_2_pdn.odb: $(STAMPS)/pdn.sha | $(BUILD_DIR)/2_1_floorplan.odb
 	$(TIMED) $(LOGS)/2_2_pdn.time $(OPENROAD) -log $(LOGS)/2_2_pdn.log flow/pdn.tcl >/dev/null
 
+# SPARE CELLS
+spares: $(BUILD_DIR)/2_3_spares.odb
+
+$(BUILD_DIR)/2_3_spares.odb: $(STAMPS)/spares.sha | $(BUILD_DIR)/2_2_pdn.odb
+	$(TIMED) $(LOGS)/2_3_spares.time $(OPENROAD) -log $(LOGS)/2_3_spares.log flow/spares.tcl >/dev/null
+
 # PLACEMENT
 place: $(BUILD_DIR)/3_place.odb $(REPORTS)/3_place.check
 
-$(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha | $(BUILD_DIR)/2_2_pdn.odb
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha | $(BUILD_DIR)/2_3_spares.odb
 	$(TIMED) $(LOGS)/3_place.time $(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl >/dev/null
 
 $(REPORTS)/3_place.check: $(STAMPS)/place_report.sha | $(BUILD_DIR)/3_place.odb
@@ -233,4 +243,4 @@ ci: place
 
 clean:
 	rm -rf $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds \
-	  $(BUILD_DIR)/abc.constr $(BUILD_DIR)/handoff $(STAMPS) $(LOGS) $(REPORTS)
+	  $(BUILD_DIR)/abc.constr $(BUILD_DIR)/2_3_spares.csv $(BUILD_DIR)/handoff $(STAMPS) $(LOGS) $(REPORTS)

@@ -135,7 +135,8 @@ set offset [expr {abs(([$clock xMin] + [$clock xMax]) / 2.0 - ([$die xMin] + [$d
 result "clock pin" [expr {$offset < 0.15}] [format "%.0f%% of the width from the centre" [expr {100 * $offset}]]
 
 # SCAN
-# Every flop is a scan flop with SE on scan_en, behind buffers at most, except the synchronizer stages.
+# Every flop is a scan flop with SE on scan_en, behind buffers at most, except
+# the synchronizer stages and the spare flops, whose inputs are tied low.
 proc source_port {net} {
   while {$net ne "NULL"} {
     foreach term [$net getBTerms] {
@@ -156,10 +157,13 @@ proc source_port {net} {
 }
 set plain {}
 set scan 0
+set spare_flops 0
 set enables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match DFF* $master]} {
     if {![string match $::env(SYNC_PATTERN) [$inst getName]]} {
       lappend plain [$inst getName]
     }
@@ -174,7 +178,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result "scan flops" [expr {![llength $plain]}] [expr {[llength $plain] ? "not scan or not enabled: [lrange $plain 0 4]" : "$scan scan flops and clock gates on $::env(SCAN_ENABLE)"}]
+result "scan flops" [expr {![llength $plain]}] [expr {[llength $plain] ? "not scan or not enabled: [lrange $plain 0 4]" : "$scan scan flops and clock gates on $::env(SCAN_ENABLE), $spare_flops spare flops off the chains"}]
 lappend results "note scan chains           stitched after placement, not checked at $stage"
 
 # ROUTING LAYERS

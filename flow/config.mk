@@ -50,6 +50,13 @@ PIN_LAYER_V = M5
 M8_RESISTANCE = 8.4e-3
 M9_RESISTANCE = 8.9e-3
 
+# SPARE CELLS
+# Groups stand on a 25 um grid, so that no logic is more than about 18 um from
+# one in the open bands. A row point left farther than 22 um from every group
+# by the grid's gaps between macros gets a group of its own.
+SPARE_PITCH = 25
+SPARE_REACH = 22
+
 # PLACEMENT
 # Cells fill only a fifth of the area beside the macros. A density of 0.6 keeps
 # each pipeline stage compact beside its macros instead of spreading it out.

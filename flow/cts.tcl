@@ -263,13 +263,14 @@ foreach {macro gate} $macros {
 }
 
 # A buffer that a moved branch leaves without loads is removed, and so is
-# its driver in turn when that was its only load.
+# its driver in turn when that was its only load. The spare buffers drive
+# nothing by design and stay.
 proc remove_loadless {} {
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
       utl::info FLW 64 "[$inst getName] drives nothing and is removed"

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $build/2_2_pdn.odb
+read_db $build/2_3_spares.odb
 source [file join [file dirname [info script]] scan_swap.tcl]
 check_supplies
 
@@ -15,9 +15,11 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TAPCELL* FI
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 # Open SI pins wait for the chains that are stitched after placement, so they are not counted as unconstrained endpoints.
+# The spare flops have every input tied low, so their pins are unclocked and
+# unconstrained by design. Only pins of cells named spare_* are passed over.
 set findings {}
 foreach line [split [utl::teeStringEnd] \n] {
-  if {[regexp {^\s+\S+/SI$|^Warning: There are \d+ unconstrained endpoints\.$|^\s*$} $line]} continue
+  if {[regexp {^\s+\S+/SI$|^\s+spare_\S+/(CLK|D|SE)$|^Warning: There (is|are) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$|^\s*$} $line]} continue
   lappend findings $line
 }
 if {[llength $findings]} {

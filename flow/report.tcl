@@ -95,6 +95,8 @@ dict for {name ends} $worst {
 set cells 0
 set physical 0
 set slvt 0
+set spares 0
+set spare_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 set block [ord::get_db_block]
@@ -109,6 +111,10 @@ foreach inst [$block getInsts] {
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+    }
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
@@ -119,6 +125,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set file [open $reports/${stage}_timing_$period.txt a]
 puts $file [format "cells %d (taps and endcaps %d more), cell area %.0f um2, macro area %.0f um2" $cells $physical $cell_area $macro_area]
 puts $file [format "utilization %.1f%%, SLVT %.1f%% of cells" [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
+puts $file [format "spares %d cells, %.0f um2; without them utilization %.1f%%, SLVT %.1f%% of cells" $spares $spare_area \
+  [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / max(1, $cells - $spares)}]]
 close $file
 
 # SUMMARY
@@ -149,11 +157,14 @@ foreach group {core_clk ctl_clk} {
 }
 puts $file [format "  cells %d, utilization %.1f%%, SLVT %.1f%% of cells" $cells \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
+puts $file [format "  spares %d cells, without them utilization %.1f%%" $spares \
+  [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 # Clock-pin slew is held to 60 ps at TT on every register. The clock gates
-# and macros are shown beside them.
+# and macros are shown beside them. The spare flops' clocks are tied low.
 if {$::clock_tree_built && "TT" in $corners} {
   set scene [list [sta::find_scene TT]]
-  foreach {kind clock_pins} [list registers [all_registers -clock_pins] "gates and macros" \
+  set register_pins [lsearch -all -inline -not -glob [lmap pin [all_registers -clock_pins] {get_full_name $pin}] spare_*]
+  foreach {kind clock_pins} [list registers [get_pins $register_pins] "gates and macros" \
       [concat [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"] \
               [get_pins -of_objects [get_cells -filter "is_memory"] -filter "name == clk"]]] {
     set worst 0.0
@@ -237,7 +248,7 @@ if {$::clock_tree_built && $period == 840} {
 
   set sums {}
   set counts {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*||ref_name =~ DFF*"] -filter "name == CLK"] {
+  foreach pin [get_pins -of_objects [get_cells -filter "(ref_name =~ SDFH*||ref_name =~ DFF*) && name !~ spare_*"] -filter "name == CLK"] {
     set clock [get_name [get_property $pin clocks]]
     dict for {corner time} [clock_arrivals $pin] {
       if {![dict exists $sums $clock $corner]} {

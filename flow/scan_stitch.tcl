@@ -29,9 +29,10 @@ proc clock_port {iterm} {
   return ""
 }
 
+# The spare flops join no chain, since their inputs are tied in their groups.
 set flops {clk {} ctl_clk {}}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   if {![dict exists $flops $port]} {
     utl::error FLW 50 "scan flop [$inst getName] is clocked from '$port', not clk or ctl_clk"

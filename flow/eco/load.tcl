@@ -19,6 +19,20 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_supplies
+
+# SPARE CELLS
+# A DEF carries no don't-touch, so the spare gates, ties and tie nets get it
+# back here, after global_connect, which skips don't-touch cells.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 140 "[file tail $output] has nets without wires"
 }
