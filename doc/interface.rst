@@ -65,6 +65,13 @@ request sampled at edge 1 or later is then accepted, and a request sampled
 while ``rst_n`` is low may or may not be answered. Responses in flight at the
 fall follow the rule above.
 
+The response's class, pointer and action follow the winner order and the
+RPF rule of the specification. The RPF rule compares ``req_iif`` with the
+winner's interface. In the 1.3 revisions an entry whose interface is 1023
+passes every ``req_iif`` and never punts for RPF, while releases 1.0 to 1.2
+pass it only for a ``req_iif`` of 1023. Software that needs a strict check
+on interface 1023 must not use it as an RPF interface from 1.3 on.
+
 Control port
 ------------
 

@@ -121,7 +121,7 @@ bits    field                 meaning
 ======= ===================== ===========================================
 7:0     ``label``             source label (SR) or group label (GR)
 8       ``star_valid``        GR only: the group has a (\*,G) entry
-18:9    ``star_iif``          GR only: its RPF interface
+18:9    ``star_iif``          GR only: its RPF interface (1023 as in ``iif``)
 34:19   ``star_rlp``          GR only: its replication-list pointer
 35      ``star_rpf_punt``     GR only: punt, not drop, when RPF fails
 56:36   reserved              written as 0 (SR: bits 56:8)
@@ -136,7 +136,7 @@ bits    field                 meaning
 0       ``valid``             entry in use
 8:1     ``source_label``
 16:9    ``group_label``
-26:17   ``iif``               RPF interface
+26:17   ``iif``               RPF interface; from 1.3, 1023 accepts every interface
 42:27   ``rlp``               replication-list pointer
 43      ``rpf_punt``          punt, not drop, when RPF fails
 ======= ===================== ===========================================
@@ -185,7 +185,18 @@ no (S,G) match, no (\*,G)                miss (0)     miss action
 The RPF rule passes (0) when ``req_iif`` equals the winner's interface, and
 otherwise drops (1), or punts (2) where the winner's punt bit is set. With no
 source result there is no source label, the buckets are not read, and the
-(\*,G) rule applies. ``rsp_rlp`` is the winner's pointer for both hit classes
+(\*,G) rule applies.
+
+From release 1.3, a winner whose interface is all ones (1023) accepts every
+ingress interface. The rule then passes whatever ``req_iif`` is, and the
+winner's punt bit never acts, so the control plane can turn the check off
+for one route. This holds for an (S,G) winner from a bucket way or an
+overflow bank and for a (\*,G) winner alike. Class, pointer, the error and
+miss cases, the latency and the throughput are unchanged, and a double-bit
+error still gives error and punt. An interface numbered 1023 can no longer
+be a strict RPF interface. Releases 1.0 to 1.2 compare 1023 like any other
+value. The 1.3 revisions carry the change in metal alone, on the spare
+cells of 1.2, and their RTL is the frozen RTL with the patch in ``eco/``. ``rsp_rlp`` is the winner's pointer for both hit classes
 and 0 for miss and error. The miss action is a core register, set by command
 and reset to drop.
 
@@ -413,6 +424,62 @@ synthesized standard cells. Macro area is 18,226 um2 (2 x 8.36 x 42,
 Signals use M1 to M7 and the grid owns M8 and M9. The grid has M1 and M2
 rails, M5 and M6 straps joined to the macros' M4 supply pins, and an M8 and
 M9 mesh.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers hold spare cells, so that a logic change
+after tapeout can be made in metal and vias alone. The spares are placed in
+a stage of their own (``flow/spares.tcl``) after the power grid and before
+placement, at fixed places, so the placer, the tree, every repair and the
+timing-ECO rounds work around them.
+
+A group holds 16 gates and a flop that cover the usual late fixes, with its
+own tie cells. All are LVT, the flavour of the logic's usual cells.
+
+=========================== ==================================== =====
+kind                        cell                                 count
+=========================== ==================================== =====
+inverter                    INVx1, INVx2                         2
+buffer                      BUFx2, BUFx4                         2
+2-input NAND and NOR        NAND2x1, NOR2x1                      2
+3- and 4-input              NAND3x1, AND4x1, NOR3x1, OR4x1       4
+and-or-invert               AOI21x1, OAI21x1                     2
+XOR and XNOR                XOR2x1, XNOR2x1                      2
+2-input mux (AO22 form)     AO22x1                               1
+scan flop                   SDFHx1                               1
+tie cells                   TIELOx1, TIEHIx1                     2
+=========================== ==================================== =====
+
+Every input is tied in its group: the NAND and AND inputs to the tie-high
+cell and all others, the flop's clock, data, scan input and scan enable
+among them, to the tie-low cell. Each tie net then has 9 or 32 loads.
+Every output is open, and no spare is on a scan chain or a clock net. A
+spare is named ``spare_gNN_KIND`` and its tie nets ``spare_gNN_low`` and
+``spare_gNN_high``, so that the flow, the checks and a later ECO find them
+by name. The gates, ties and tie nets are don't-touch. The flop is fixed
+but not don't-touch, because a don't-touch flop stops the tree builder
+(ODB-0370), and the spare census holds it in place instead.
+
+The groups stand on a regular grid of 25 um pitch, offset by half a pitch
+from the core's lower-left corner, which is within the 30 um bound and
+leaves every point of an open band within 18 um (half the diagonal) of a
+group. A grid point on a free row gets a group. A point in a soft-blocked
+trie pin channel sends one group to that channel's mouth on the middle
+band instead, so the channels stay free for wires and hold buffers. A
+point on a macro gets none. The narrow strips between macros (the columns
+beside W1, W0, O0 and O1, and the east strip beyond O1) can fall between
+grid points, so the stage then samples the free rows and gives a group to
+the sample farthest from every group, until every sample lies within
+22 um of one. A region that the grid misses gets its groups this way.
+
+On the frozen floorplan this gives 42 groups: 32 on the grid, 4 at
+channel mouths and 6 in the strips. They cover the middle band, the hash,
+probe and response area in the east and the control area in the north.
+That is 756 cells and 90 um2 of cell area, 1.9% of the 39,328 cells of
+route-4 and 0.2 points of utilization. Each group fits in two adjacent
+rows and at most 8 um of width. The spare census (``make check-spares``)
+reports each kind's worst distance from any row point.
 
 RTL freeze
 ----------
