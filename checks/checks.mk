@@ -10,12 +10,15 @@ CHECK_SPEF ?= build/flow/handoff/farad_mle.spef
 CHECK_CORNERS ?= SS TT FF
 CHECK_HANDOFF ?= build/flow/handoff
 CHECK_MODES ?= func shift
+CHECK_SPARES_PLAN ?= build/flow/2_3_spares.csv
+CHECK_SPARES_USED ?=
 CHECK_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
 
 .PHONY: checks check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless \
-  check-liberty check-liberty-test
+  check-liberty check-liberty-test check-spares
 
-checks: check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless check-liberty
+checks: check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless check-liberty \
+  check-spares
 
 # SCAN SHIFT
 check-scan:
@@ -66,6 +69,15 @@ check-loadless:
 	@mkdir -p $(CHECKS_OUT)
 	@rm -f $(CHECKS_OUT)/loadless.txt
 	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/loadless.txt $(CHECK_OPENROAD) checks/loadless.tcl
+
+# SPARE CELLS
+# The ECO revision is held to the base's plan, and CHECK_SPARES_USED names
+# the spares that a metal-only change has taken into use.
+check-spares:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/spares.txt
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPARES_PLAN=$(CHECK_SPARES_PLAN) CHECK_SPARES_USED="$(CHECK_SPARES_USED)" \
+	  CHECK_REPORT=$(CHECKS_OUT)/spares.txt $(CHECK_OPENROAD) checks/spares.tcl
 
 # LIBERTY VIEWS
 check-liberty:
