@@ -15,7 +15,7 @@ CHECK_SPARES_USED ?=
 CHECK_OPENROAD = openroad -threads 4 -no_init -no_splash -exit
 
 .PHONY: checks check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless \
-  check-liberty check-liberty-test check-spares
+  check-liberty check-liberty-test check-spares check-spares-test
 
 checks: check-scan check-reset check-slvt check-util check-clock check-clock-slew check-loadless check-liberty \
   check-spares
@@ -78,6 +78,29 @@ check-spares:
 	@rm -f $(CHECKS_OUT)/spares.txt
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPARES_PLAN=$(CHECK_SPARES_PLAN) CHECK_SPARES_USED="$(CHECK_SPARES_USED)" \
 	  CHECK_REPORT=$(CHECKS_OUT)/spares.txt $(CHECK_OPENROAD) checks/spares.tcl
+
+# SPARE CENSUS ON BAD INPUTS
+# Each case breaks one thing in a copy of a good database, or in the plan,
+# and the census must fail it with the status and fault line of cases.txt.
+# The good database and a used spare that was rewired must pass.
+SPARES_TEST = $(CHECKS_OUT)/spares_test
+SPARES_TEST_ODB ?= build/flow/2_3_spares.odb
+check-spares-test:
+	rm -rf $(SPARES_TEST)
+	mkdir -p $(SPARES_TEST)
+	SPARES_GOOD_ODB=$(SPARES_TEST_ODB) SPARES_PLAN=$(CHECK_SPARES_PLAN) SPARES_TEST=$(SPARES_TEST) \
+	  $(CHECK_OPENROAD) tests/cases/spares/make_databases.tcl > $(SPARES_TEST)/make_databases.log
+	@count=0; while IFS='|' read -r case database plan used status expected; do \
+	  CHECK_ODB=$(SPARES_TEST)/$$database CHECK_SPARES_PLAN=$$plan CHECK_SPARES_USED="$$used" \
+	    CHECK_REPORT=$(SPARES_TEST)/$$case.txt $(CHECK_OPENROAD) checks/spares.tcl > /dev/null 2>&1; \
+	  actual=$$?; \
+	  test $$actual -eq $$status || { echo "check-spares-test: $$case gave status $$actual, not $$status"; \
+	    cat $(SPARES_TEST)/$$case.txt; exit 1; }; \
+	  line=$$(grep -F -m 1 -- "$$expected" $(SPARES_TEST)/$$case.txt) || \
+	    { echo "check-spares-test: $$case did not report '$$expected'"; cat $(SPARES_TEST)/$$case.txt; exit 1; }; \
+	  echo "$$case ($$status): $$line" | sed 's/  */ /g'; count=$$((count + 1)); \
+	done < $(SPARES_TEST)/cases.txt; \
+	echo "check-spares-test: $$count cases gave the status and fault that they must"
 
 # LIBERTY VIEWS
 check-liberty:

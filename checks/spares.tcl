@@ -457,7 +457,7 @@ if {[llength $used_names]} {
   lappend report "used: [join [lsort $used_names] {, }]"
 }
 if {[llength $faults]} {
-  lappend report "[llength $faults] faults:"
+  lappend report "[llength $faults] [expr {[llength $faults] == 1 ? "fault" : "faults"}]:"
   foreach message [lrange $faults 0 99] {
     lappend report "  $message"
   }
