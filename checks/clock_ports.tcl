@@ -83,12 +83,19 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # CLOCK ARRIVALS
 # A register's arrival is taken midway between its early and late arrival, which removes the derates.
 # Clock gates and macros are left out, so the mean is that of the flops alone.
+# A spare flop has its clock tied low until it is used, and is left out
+# while no clock reaches it.
 set arrivals {}
+set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   if {[string match ICG* $master] || $master in $::env(MACRO_MASTERS)} continue
   set reached [get_property $pin clocks]
+  if {![llength $reached] && [string match spare_* [get_full_name $cell]]} {
+    incr spares
+    continue
+  }
   if {[llength $reached] != 1} {
     error "clock: [get_full_name $pin] is reached by [llength $reached] clocks"
   }
@@ -107,7 +114,7 @@ proc statistics {values} {
   return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-set lines [list "$::env(CHECK_ODB), corner $corner, parasitics $parasitics"]
+set lines [list "$::env(CHECK_ODB), corner $corner, parasitics $parasitics, $spares spare flops with tied clocks left out"]
 lappend lines [format "%-12s %-9s %6s %8s %8s %8s %8s %8s" group clock flops "mean ps" "min ps" "max ps" spread "worst"]
 dict for {name data} $clocks {
   set values {}

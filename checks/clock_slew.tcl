@@ -54,7 +54,21 @@ dict for {kind pins} $kinds {
   set worst 0.0
   set worst_pin ""
   set over 0
+  # A spare flop's clock is tied low until it is used, so a spare clock pin
+  # that no clock reaches is left out. Any other such pin fails, since its
+  # slew is that of a tie or a data net.
+  set spares 0
+  set unclocked 0
   foreach pin $pins {
+    if {![llength [get_property $pin clocks]]} {
+      if {[string match spare_* [get_full_name $pin]]} {
+        incr spares
+      } else {
+        incr unclocked
+        lappend misses [format "  %-55s %-11s no clock reaches it" [get_full_name $pin] $kind]
+      }
+      continue
+    }
     set vertex [lindex [$pin vertices] 0]
     set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
     if {![string is double -strict $slew] || $slew <= 0} {
@@ -78,13 +92,20 @@ dict for {kind pins} $kinds {
         [expr {[llength [$net getITerms]] - 1}] [expr {([$box dx] + [$box dy]) / 1000.0}] $driver]
     }
   }
-  lappend lines [format "%-12s %5d pins, worst %6.1f ps at %s, %d over %.0f ps" $kind [llength $pins] $worst $worst_pin $over $limit]
-  if {$over} {
+  lappend lines [format "%-12s %5d pins, worst %6.1f ps at %s, %d over %.0f ps" $kind \
+    [expr {[llength $pins] - $spares - $unclocked}] $worst $worst_pin $over $limit]
+  if {$spares} {
+    lappend lines [format "%-12s %5d spare flops with tied clocks left out" "" $spares]
+  }
+  if {$unclocked} {
+    lappend lines [format "%-12s %5d pins that no clock reaches" "" $unclocked]
+  }
+  if {$over || $unclocked} {
     set failed 1
   }
 }
 if {[llength $misses]} {
-  lappend lines "pins over the limit:" {*}$misses
+  lappend lines "pins over the limit or without a clock:" {*}$misses
 }
 lappend lines [expr {$failed ? "FAIL" : "PASS"}]
 

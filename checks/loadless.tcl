@@ -18,6 +18,7 @@ proc loads {net driver} {
   return $count
 }
 set cells 0
+set spares 0
 set loadless {}
 set partial 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -27,14 +28,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[llength [lmap pattern $physical {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
   set outputs 0
   set driving 0
+  set connected 0
   foreach pin [$inst getITerms] {
     if {![$pin isOutputSignal]} continue
     incr outputs
+    if {[$pin getNet] ne "NULL"} {
+      incr connected
+    }
     if {[loads [$pin getNet] $pin]} {
       incr driving
     }
   }
   if {!$outputs} continue
+  # A spare leaves every output without a net until it is used. A spare
+  # whose output has a net but no load still fails.
+  if {[string match spare_* [$inst getName]] && !$connected} {
+    incr spares
+    continue
+  }
   incr cells
   if {!$driving} {
     lappend loadless [format "  %-60s %s" [$inst getName] $name]
@@ -48,7 +59,8 @@ if {!$cells} {
 
 # REPORT
 set lines [list "$database" \
-  "$cells placed cells with outputs, [llength $loadless] drive nothing, $partial leave an output open"]
+  "$cells placed cells with outputs, [llength $loadless] drive nothing, $partial leave an output open" \
+  "$spares spares with open outputs left out"]
 if {[llength $loadless]} {
   lappend lines "cells that drive nothing:" {*}$loadless FAIL
 } else {

@@ -17,6 +17,7 @@ CLOCK_GATE = re.compile(r"^ICG\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w+_ASAP7_75t_\w+$")
 AND_GATE = re.compile(r"^AND2\w+_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^spare_")
 FLAVOUR = re.compile(r"\b(\w+)_ASAP7_75t_(L|SL)\b")
 PHYSICAL = re.compile(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\s*$", flags=re.M)
 
@@ -191,8 +192,11 @@ def check_structure(netlist):
     on_chains = {flop for flops, _ in chains.values() for flop in flops}
     if len(on_chains) != sum(len(flops) for flops, _ in chains.values()):
         raise CheckFailed("a scan flop is on two chains")
+    # The spare flops have every input tied low in their groups and join no chain.
     left = sorted(name for name, (cell, _) in netlist.instances.items()
                   if SCAN_FLOP.match(cell) and name not in on_chains)
+    spares = [name for name in left if SPARE.match(name)]
+    left = [name for name in left if not SPARE.match(name)]
     if left:
         raise CheckFailed(f"scan flops on no chain: {len(left)}, for example {left[0]}")
 
@@ -201,7 +205,7 @@ def check_structure(netlist):
         lengths = [len(chains[chain][0]) for chain in CHAIN_CLOCKS if CHAIN_CLOCKS[chain] == clock]
         if max(lengths) - min(lengths) > 1:
             raise CheckFailed(f"the {clock} chains are not balanced: lengths {min(lengths)} to {max(lengths)}")
-    return chains
+    return chains, spares
 
 
 # TESTBENCH
@@ -286,7 +290,7 @@ def main():
         if not arguments.netlist.exists():
             raise CheckFailed(f"no netlist {arguments.netlist}")
         netlist = Netlist(arguments.netlist, arguments.top)
-        chains = check_structure(netlist)
+        chains, spares = check_structure(netlist)
 
         cycles = max(len(flops) for flops, _ in chains.values()) + EXTRA_CYCLES
         patterns = {}
@@ -303,6 +307,8 @@ def main():
             lines.append(f"{chain:>5} {CHAIN_CLOCKS[chain]:<8} {len(flops):>6} {inversions:>10}  {flops[0]} ... {flops[-1]}")
         lines.append(f"ok   {len(chains)} chains shift {cycles} cycles as traced, "
                      f"{sum(len(flops) for flops, _ in chains.values())} scan flops in all")
+        if spares:
+            lines.append(f"     {len(spares)} spare flops outside the chains, {spares[0]} to {spares[-1]}")
         passed = True
     except CheckFailed as failure:
         lines.append(f"FAIL scan: {failure}")
