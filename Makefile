@@ -42,7 +42,7 @@ REPORT_SETTINGS = FLOW_SDC REPORT_CORNERS
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -o
 
-.PHONY: all synth floorplan pdn spares place scan cts route post finish gds handoff signoff clean FORCE ci
+.PHONY: all synth floorplan pdn spares spare-table place scan cts route post finish gds handoff signoff clean FORCE ci
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -121,6 +121,17 @@ spares: $(BUILD_DIR)/2_3_spares.odb
 
 $(BUILD_DIR)/2_3_spares.odb: $(STAMPS)/spares.sha | $(BUILD_DIR)/2_2_pdn.odb
 	$(TIMED) $(LOGS)/2_3_spares.time $(OPENROAD) -log $(LOGS)/2_3_spares.log flow/spares.tcl >/dev/null
+
+# The integration notes take the spare groups' table from the final DEF.
+# SPARE_TABLE_PLAN takes the places from the plan instead, with the DEF
+# giving the macros, channels and rows.
+SPARE_TABLE_DEF ?= $(BUILD_DIR)/6_final.def
+SPARE_TABLE_PLAN ?=
+SPARE_TABLE_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+spare-table:
+	python3 flow/spare_table.py --def $(SPARE_TABLE_DEF) $(if $(SPARE_TABLE_PLAN),--plan $(SPARE_TABLE_PLAN)) \
+	  --lef $(SPARE_TABLE_LEFS) --output doc/spare_groups.rst
 
 # PLACEMENT
 place: $(BUILD_DIR)/3_place.odb $(REPORTS)/3_place.check
