@@ -2,9 +2,11 @@
 proc cannot_run {message} {
   set line "FAIL spares: cannot run, $message"
   if {[info exists ::env(CHECK_REPORT)]} {
-    set file [open $::env(CHECK_REPORT) w]
-    puts $file $line
-    close $file
+    catch {
+      set file [open $::env(CHECK_REPORT) w]
+      puts $file $line
+      close $file
+    }
   }
   puts stderr $line
   exit 2
