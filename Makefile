@@ -235,6 +235,7 @@ signoff: handoff
 	$(MAKE) -k checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) eco-test || status=1; \
 	$(MAKE) check-liberty-test || status=1; \
+	$(MAKE) check-spares-test || status=1; \
 	exit $$status
 
 # OWN CHECKS
