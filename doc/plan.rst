@@ -479,7 +479,8 @@ probe and response area in the east and the control area in the north.
 That is 756 cells and 90 um2 of cell area, 1.9% of the 39,328 cells of
 route-4 and 0.2 points of utilization. Each group fits in two adjacent
 rows and at most 8 um of width. The spare census (``make check-spares``)
-reports each kind's worst distance from any row point.
+measures every free row and finds each kind within 22.2 um of every row
+point, since the stage samples only every fourth row.
 
 RTL freeze
 ----------
