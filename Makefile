@@ -248,8 +248,10 @@ include flow/handoff.mk
 # CONTINUOUS INTEGRATION
 # The function group and the early run on the placed database. Placement
 # runs the floorplan check, and stops on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or a loose supply.
+# constraint that matches nothing, an illegal macro or a loose supply. The
+# spare census holds the placed spares to their plan.
 ci: place
+	$(MAKE) check-spares CHECK_ODB=$(BUILD_DIR)/3_place.odb CHECKS_OUT=build/checks/ci
 	signoff run signoff/farad_mle.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 	signoff run signoff/farad_mle.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
 
