@@ -229,6 +229,7 @@ signoff: handoff
 # OWN CHECKS
 include checks/checks.mk
 include checks/eco.mk
+include checks/rpf.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk

@@ -1,0 +1,13 @@
+deliberate test bug: the RTL patch accepts every ingress interface for an (S,G) winner only, never for a (*,G) winner.
+
+--- a/eco/rpf/rtl.patch
++++ b/eco/rpf/rtl.patch
+@@ -6,7 +6,7 @@
+  
+ -  assign rpf_pass = request_iif == winner[9:0];
+ +  // An interface of all ones accepts every ingress interface.
+-+  assign rpf_pass = request_iif == winner[9:0] || &winner[9:0];
+++  assign rpf_pass = request_iif == winner[9:0] || (pair_hit && &winner[9:0]);
+  
+    // CLASS AND ACTION
+    logic [1:0]  class_next;
