@@ -235,11 +235,13 @@ include checks/rpf.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
-# The function group and the early run on the placed database. Placement
-# runs the floorplan check, and stops on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or a loose supply.
-ci: place
+# The function group, the bench of the 1.3 copy and the early run on the
+# placed database. Placement runs the floorplan check, and stops on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or a loose supply.
+ci: place rpf-copy
 	signoff run signoff/farad_mle.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/farad_mle.toml -D variant=base-rpf --only design,bench --out build/signoff/ci-rpf -j $(THREADS)
 	signoff run signoff/farad_mle.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
 
 clean:
