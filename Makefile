@@ -241,18 +241,20 @@ signoff: handoff
 # OWN CHECKS
 include checks/checks.mk
 include checks/eco.mk
+include checks/rpf.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
-# The function group and the early run on the placed database. Placement
-# runs the floorplan check, and stops on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or a loose supply. The
-# spare census holds the placed spares to their plan.
-ci: place
+# The function group, the bench of the 1.3 copy and the early run on the
+# placed database. Placement runs the floorplan check, and stops on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or a loose supply. The spare census holds the placed spares to their plan.
+ci: place rpf-copy
 	$(MAKE) check-spares CHECK_ODB=$(BUILD_DIR)/3_place.odb CHECKS_OUT=build/checks/ci
 	signoff run signoff/farad_mle.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/farad_mle.toml -D variant=base-rpf --only design,bench --out build/signoff/ci-rpf -j $(THREADS)
 	signoff run signoff/farad_mle.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
 
 clean:
