@@ -368,3 +368,29 @@ With ``scan_mode`` at 1 and ``scan_en`` at 0 the block works as in the
 functional mode, except that the reset synchronizers are bypassed. A
 request sampled at ``clk`` edge 1 after ``rst_n`` rises is then accepted,
 and the control port serves from ``ctl_clk`` edge 2.
+
+Spare cells
+-----------
+
+From release 1.2 both revisions hold 42 spare groups in their base
+layers, so that a later logic change can be made in metal and vias alone.
+A group has one each of INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1,
+NAND3x1, AND4x1, NOR3x1, OR4x1, AOI21x1, OAI21x1, XOR2x1, XNOR2x1, AO22x1
+and SDFHx1, all LVT, with its own TIELOx1 and TIEHIx1. The NAND and AND
+inputs are tied to the group's tie-high net (``spare_gNN_high``) and all
+other inputs, the flop's clock, data, scan input and scan enable among
+them, to its tie-low net (``spare_gNN_low``). Outputs are open, and no
+spare is on a scan chain or a clock net, so the spares add leakage only.
+A spare is named ``spare_gNN_KIND``. The gates and ties are don't-touch
+in the database. The flop is fixed but not don't-touch, because the tree
+builder stops on a don't-touch flop.
+
+The groups stand on a 25 um grid over every standard-cell region, at the
+mouths of the trie pin channels, and in the narrow strips between macros.
+Every point of a free row is within 22.2 um of a spare of each kind. The
+ECO rounds leave every spare where and as it is, so the table holds for
+both revisions. A metal change that uses a spare flop must also give it a
+clock, which means a change to the clock tree. The ``make check-spares``
+census holds each revision to this table.
+
+.. include:: spare_groups.rst
