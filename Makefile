@@ -14,7 +14,7 @@ export MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 export M8_RESISTANCE M9_RESISTANCE SPARE_PITCH SPARE_REACH
 export FLOW_SDC PLACE_DENSITY SCAN_ENABLE SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MAX_WIRE CTS_LEAF_BUFFER GATE_TOLERANCE BALANCE_ROUNDS CTS_DELAY_BUFFER CTS_MACRO_BUFFER CTS_CORNERS CLOCK_PIN_SLEW CTS_REPEATER SETUP_MARGIN HOLD_MARGIN PORT_HOLD_UNCERTAINTY REPAIR_MARGIN REPAIR_MAX_FANOUT ROUTING_ADJUSTMENTS FILL_CELLS
-export POST_ROUTE_ROUNDS POST_REPAIR_MARGIN
+export POST_ROUTE_ROUNDS POST_REPAIR_MARGIN VT_PASSES VT_SETUP_MARGIN VT_HOLD_MARGIN
 
 RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 # Synthesis reads only the top, the files and the include folders of
@@ -42,7 +42,7 @@ REPORT_SETTINGS = FLOW_SDC REPORT_CORNERS
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -o
 
-.PHONY: all synth floorplan pdn spares spare-table place scan cts route post finish gds handoff signoff clean FORCE ci
+.PHONY: all synth floorplan pdn spares spare-table place scan cts route post vt finish gds handoff signoff clean FORCE ci
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -90,7 +90,10 @@ $(STAMPS)/drt.sha: $(STAMPS)/grt.sha FORCE
 $(STAMPS)/post.sha: $(STAMPS)/drt.sha FORCE
 	$(call stamp,flow/extract.tcl flow/post_route.tcl flow/open.tcl $(SDC_FILES) $<,$(POST_SETTINGS))
 
-$(STAMPS)/finish.sha: $(STAMPS)/post.sha FORCE
+$(STAMPS)/vt.sha: $(STAMPS)/post.sha FORCE
+	$(call stamp,flow/extract.tcl flow/vt_swap.tcl flow/open.tcl $(SDC_FILES) $<,CLOCK_PERIOD FLOW_SDC STAGE_CORNERS VT_PASSES VT_SETUP_MARGIN VT_HOLD_MARGIN)
+
+$(STAMPS)/finish.sha: $(STAMPS)/vt.sha FORCE
 	$(call stamp,flow/finish.tcl flow/open.tcl $<,)
 
 $(STAMPS)/gds.sha: $(STAMPS)/finish.sha FORCE
@@ -162,6 +165,7 @@ $(eval $(call stage_report,4_cts,cts))
 $(eval $(call stage_report,5_1_grt,grt))
 $(eval $(call stage_report,5_route,drt))
 $(eval $(call stage_report,5_2_post,post))
+$(eval $(call stage_report,5_3_vt,vt))
 $(eval $(call stage_report,6_final,finish))
 
 # SCAN
@@ -206,10 +210,21 @@ $(BUILD_DIR)/5_2_post.odb: $(STAMPS)/post.sha | $(BUILD_DIR)/5_route.odb
 	done; \
 	cp $$input $@
 
+# LAST SETUP MISSES
+# Vt swaps keep every wire, so this stage needs no routing.
+vt: $(BUILD_DIR)/5_3_vt.odb $(REPORTS)/5_3_vt.txt
+
+$(BUILD_DIR)/5_3_vt.odb: $(STAMPS)/vt.sha | $(BUILD_DIR)/5_2_post.odb
+	@mkdir -p $(BUILD_DIR)/scratch
+	POST_INPUT=$(BUILD_DIR)/5_2_post.odb POST_SPEF=$(BUILD_DIR)/scratch/5_3_vt.spef \
+	  $(OPENROAD) -log $(LOGS)/5_3_extract.log flow/extract.tcl >/dev/null
+	VT_INPUT=$(BUILD_DIR)/5_2_post.odb VT_SPEF=$(BUILD_DIR)/scratch/5_3_vt.spef CORNERS="$(STAGE_CORNERS)" \
+	  $(TIMED) $(LOGS)/5_3_vt.time $(OPENROAD) -log $(LOGS)/5_3_vt.log flow/vt_swap.tcl >/dev/null
+
 # FINISH
 finish: $(BUILD_DIR)/6_final.odb $(REPORTS)/6_final.txt
 
-$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha | $(BUILD_DIR)/5_2_post.odb
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha | $(BUILD_DIR)/5_3_vt.odb
 	$(TIMED) $(LOGS)/6_final.time $(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl >/dev/null
 	DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=$(REPORTS)/6_final.png IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
 	  klayout -zz -r flow/image.py

@@ -125,6 +125,14 @@ ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 POST_REPAIR_MARGIN = 5
 POST_ROUTE_ROUNDS = 1
 
+# LAST SETUP MISSES
+# Cells on paths within 5 ps of a setup miss at SS go to SLVT, unless that
+# takes a hold check at FF within 5 ps of its limit. On route-4 the stage
+# swapped nothing, and on route-5 one endpoint was left at -4.1 ps.
+VT_PASSES = 4
+VT_SETUP_MARGIN = 5
+VT_HOLD_MARGIN = 5
+
 # FILL
 # Every flavour gets its own fill, since a gap next to an RVT cell takes RVT fill.
 FILL_CELLS = $(foreach vt,$(VT_LIST),$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \

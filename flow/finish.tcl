@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $build/5_2_post.odb
+read_db $build/5_3_vt.odb
 set block [ord::get_db_block]
 
 # CHECKS
