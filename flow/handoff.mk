@@ -1,8 +1,16 @@
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/liberty_supplies.py flow/open.tcl
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_lib.tcl flow/liberty_derates.tcl \
+  flow/liberty_supplies.py flow/open.tcl
 HANDOFF_SDC_FILES = constraints/farad_mle.common.sdc $(foreach mode,$(HANDOFF_MODES),constraints/farad_mle.$(mode).sdc)
-HANDOFF_SETTINGS = HANDOFF_MODES HANDOFF_CORNERS VT_LIST MACRO_MASTERS HANDOFF_CORNER_LIBS
+HANDOFF_SETTINGS = HANDOFF_MODES HANDOFF_CORNERS VT_LIST MACRO_MASTERS HANDOFF_CORNER_LIBS HANDOFF_EARLY_CORNERS
+
+# DERATED ARCS
+# Every arc of a Liberty view carries the constraints' derates. A clock-to-output
+# arc holds one delay, which is the early one in the views of these corners and
+# the late one in the others.
+HANDOFF_EARLY_CORNERS = FF
+export HANDOFF_EARLY_CORNERS
 
 # SUPPLY VOLTAGES
 # write_timing_model gives VDD and VSS as plain inputs. Each Liberty view gets

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] liberty_derates.tcl]
 
 set mode $::env(MODE)
 set corner $::env(CORNERS)
@@ -14,4 +15,32 @@ proc ::set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints constraints/farad_mle.$mode.sdc
 
-write_timing_model -library_name farad_mle_${mode}_$corner -cell_name farad_mle $handoff/farad_mle_${mode}_$corner.lib
+set view $handoff/farad_mle_${mode}_$corner.lib
+write_timing_model -library_name farad_mle_${mode}_$corner -cell_name farad_mle $view
+
+# DERATES
+# write_timing_model sets the constraints' derates aside and keeps the late
+# clock-to-output, so the derated figures of every arc are measured here and
+# written into the view. The corners of HANDOFF_EARLY_CORNERS carry the early
+# clock-to-output, the others the late. HANDOFF_RAW_VIEW=1 keeps the view as
+# the tool wrote it.
+if {[info exists ::env(HANDOFF_RAW_VIEW)] && $::env(HANDOFF_RAW_VIEW)} {
+  exit
+}
+set side [expr {$corner in $::env(HANDOFF_EARLY_CORNERS) ? "min" : "max"}]
+set file [open $view]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+if {![regexp -line {^\s*time_unit\s*:\s*"1ps"\s*;} [join $lines \n]] ||
+    ![regexp -line {^\s*capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)} [join $lines \n]]} {
+  utl::error FLW 3 "$view is not in ps and fF"
+}
+set arcs [view_arcs $lines]
+set figures [derated_figures $arcs $side]
+set ratios [stage_derates $arcs $side]
+set folded [fold_view $lines $figures $ratios]
+set file [open $view.new w]
+puts $file [join $folded \n]
+close $file
+file rename -force $view.new $view
+puts "[llength $arcs] arcs of $view carry the derated figures, with the $side clock-to-output"
