@@ -4,7 +4,7 @@
 proc view_arcs {lines} {
   set arcs {}
   foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)\s*\{} $line -> pin]} {
       set related ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
@@ -196,14 +196,18 @@ proc table_value {index values load} {
 # FOLD
 # A check gets its derated figure. A delay table is moved to the derated
 # delay at the output's load and scaled about that load by the last stage's
-# derate, which is how the derates act on a change of load.
+# derate, which is how the derates act on a change of load. A timer adds the
+# output pin's capacitance in the view, which is the block's own wire on the
+# net, to the load outside, so the table is read at the sum of the two.
 proc fold_view {lines figures ratios} {
   set folded {}
   set done {}
   foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)\s*\{} $line -> pin]} {
       set related ""
       set type ""
+      set pin_load 0.0
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-+0-9.eE]+)\s*;} $line -> pin_load]} {
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table]} {
@@ -226,7 +230,7 @@ proc fold_view {lines figures ratios} {
             error "$pin: the $type $table table from $related has no index of its length"
           }
           set ratio [dict get $ratios $pin $rf]
-          set base [table_value $index $values $load]
+          set base [table_value $index $values [expr {$load + $pin_load}]]
           set values [lmap value $values {expr {$delay + $ratio * ($value - $base)}}]
         }
         set line "$indent[format {values("%s")} [join [lmap value $values {format %.5f $value}] ,]]$rest"
