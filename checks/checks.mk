@@ -68,20 +68,43 @@ check-loadless:
 	CHECK_ODB=$(CHECK_ODB) CHECK_REPORT=$(CHECKS_OUT)/loadless.txt $(CHECK_OPENROAD) checks/loadless.tcl
 
 # LIBERTY VIEWS
+# The pins and supplies of every view, then the timing of each view against
+# the reports of its mode and corner on the database, SPEF and constraints.
+# A timing check exits with 1 on a figure more than 1 ps from the report and
+# with 2 when it cannot run.
+LIBERTY_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACRO_MASTERS)" CLOCK_PERIOD=$(CLOCK_PERIOD) \
+  CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EARLY_CORNERS="$(HANDOFF_EARLY_CORNERS)"
 check-liberty:
 	@mkdir -p $(CHECKS_OUT)
-	@rm -f $(CHECKS_OUT)/liberty_views.txt
+	@rm -f $(CHECKS_OUT)/liberty_views.txt $(CHECKS_OUT)/liberty_timing_*.txt
+	@status=0; \
 	CHECK_HANDOFF=$(CHECK_HANDOFF) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" \
-	  CHECK_REPORT=$(CHECKS_OUT)/liberty_views.txt $(CHECK_OPENROAD) checks/liberty_views.tcl
+	  CHECK_REPORT=$(CHECKS_OUT)/liberty_views.txt $(CHECK_OPENROAD) checks/liberty_views.tcl || status=1; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    report=$(CHECKS_OUT)/liberty_timing_$${mode}_$$corner.txt; \
+	    $(LIBERTY_TIMING) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/farad_mle.$$mode.sdc \
+	      CHECK_VIEWS=$(CHECK_HANDOFF)/farad_mle_$${mode}_$$corner.lib CHECK_REPORT=$$report \
+	      $(CHECK_OPENROAD) checks/liberty_timing.tcl > /dev/null || status=1; \
+	    grep -v '^ok  ' $$report || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # LIBERTY CHECK ON A BAD INPUT
 # A view with its supplies as inputs, as in release 1.0, must fail on both
 # supplies. The same view passes once liberty_supplies.py has rewritten it, so
 # the failure is not one of loading or of the port list.
+# The func SS view as write_timing_model writes it, which is what release 1.1
+# handed off, must fail the timing check on the late clock-to-output of
+# rsp_valid and on the setup and hold of req_valid, while the hand-off view of
+# the same mode and corner passes in the same session. The hand-written view
+# has no timing arcs, so the timing check cannot run on it and exits with 2.
 LIBERTY_TEST = $(CHECKS_OUT)/liberty_test
+LIBERTY_RAW = $(LIBERTY_TEST)/raw/handoff/farad_mle_func_SS.lib
 check-liberty-test:
 	rm -rf $(LIBERTY_TEST)
-	mkdir -p $(LIBERTY_TEST)/inputs $(LIBERTY_TEST)/pg_pins
+	mkdir -p $(LIBERTY_TEST)/inputs $(LIBERTY_TEST)/pg_pins $(LIBERTY_TEST)/raw/handoff
 	cp tests/cases/liberty/supplies_as_inputs.lib $(LIBERTY_TEST)/inputs/farad_mle_func_SS.lib
 	python3 flow/liberty_supplies.py tests/cases/liberty/supplies_as_inputs.lib \
 	  --corner-libs $(subst CORNER,SS,$(HANDOFF_CORNER_LIBS)) --output $(LIBERTY_TEST)/pg_pins/farad_mle_func_SS.lib
@@ -95,6 +118,27 @@ check-liberty-test:
 	CHECK_HANDOFF=$(LIBERTY_TEST)/pg_pins CHECK_MODES=func CHECK_CORNERS=SS CHECK_REPORT=$(LIBERTY_TEST)/pg_pins.txt \
 	  $(CHECK_OPENROAD) checks/liberty_views.tcl > /dev/null || \
 	  { echo "check-liberty-test: the rewritten view was failed"; cat $(LIBERTY_TEST)/pg_pins.txt; exit 1; }
-	@echo "check-liberty-test: supplies as inputs failed, as they must, and the rewritten view passed"
+	ln -s $(abspath $(CHECK_ODB)) $(LIBERTY_TEST)/raw/6_final.odb
+	ln -s $(abspath $(CHECK_SPEF)) $(LIBERTY_TEST)/raw/handoff/farad_mle.spef
+	HANDOFF_RAW_VIEW=1 BUILD_DIR=$(LIBERTY_TEST)/raw MODE=func CORNERS=SS \
+	  $(OPENROAD) -log $(LIBERTY_TEST)/raw.log flow/handoff_lib.tcl > /dev/null
+	$(LIBERTY_TIMING) CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=constraints/farad_mle.func.sdc \
+	  CHECK_VIEWS="$(LIBERTY_RAW) $(CHECK_HANDOFF)/farad_mle_func_SS.lib" CHECK_REPORT=$(LIBERTY_TEST)/raw.txt \
+	  $(CHECK_OPENROAD) checks/liberty_timing.tcl > /dev/null; \
+	  test $$? -eq 1 || { echo "check-liberty-test: the view without derates was not failed"; exit 1; }
+	@for figure in "rsp_valid rise late clock-to-output" "req_valid rise setup" "req_valid rise hold"; do \
+	  grep -q "^FAIL $(LIBERTY_RAW): $$figure:" $(LIBERTY_TEST)/raw.txt || \
+	    { echo "check-liberty-test: $$figure was not failed"; cat $(LIBERTY_TEST)/raw.txt; exit 1; }; \
+	done
+	@! grep "^FAIL $(CHECK_HANDOFF)/" $(LIBERTY_TEST)/raw.txt || \
+	  { echo "check-liberty-test: the hand-off view was failed"; exit 1; }
+	$(LIBERTY_TIMING) CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=constraints/farad_mle.func.sdc \
+	  CHECK_VIEWS=tests/cases/liberty/supplies_as_inputs.lib CHECK_REPORT=$(LIBERTY_TEST)/no_arcs.txt \
+	  $(CHECK_OPENROAD) checks/liberty_timing.tcl > /dev/null; \
+	  test $$? -eq 2 || { echo "check-liberty-test: the view without arcs did not stop the check"; exit 1; }
+	@grep -q "^FAIL (cannot run)" $(LIBERTY_TEST)/no_arcs.txt || \
+	  { echo "check-liberty-test: the view without arcs was not named"; cat $(LIBERTY_TEST)/no_arcs.txt; exit 1; }
+	@echo "check-liberty-test: supplies as inputs and the view without derates failed, the view without arcs" \
+	  "stopped the timing check, and the rewritten and hand-off views passed"
 
 .DEFAULT_GOAL := $(goal_before_checks)
