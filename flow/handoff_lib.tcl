@@ -36,7 +36,10 @@ if {![regexp -line {^\s*time_unit\s*:\s*"1ps"\s*;} [join $lines \n]] ||
   utl::error FLW 3 "$view is not in ps and fF"
 }
 set arcs [view_arcs $lines]
-set figures [derated_figures $arcs $side]
+set figures [derated_figures $arcs $side unmatched]
+foreach arc $unmatched {
+  puts "kept as written, since the constraints do not time it: [join $arc]"
+}
 set ratios [stage_derates $arcs $side]
 set folded [fold_view $lines $figures $ratios]
 set file [open $view.new w]

@@ -107,7 +107,11 @@ proc last_stage {output rf side} {
 # Figures for every arc of the view. A delay arc gets the delay at the
 # output's own load and that load in fF. Delay arcs carry the late or early
 # figure by side, and checks always carry their own (setup late, hold early).
-proc derated_figures {arcs side} {
+# A check that the constraints do not time, such as a hold check across the
+# clock domains, has no derated figure and is listed in unmatched.
+proc derated_figures {arcs side unmatched_name} {
+  upvar $unmatched_name unmatched
+  set unmatched {}
   set clocks [port_clocks]
   set checks {}
   set figures {}
@@ -124,6 +128,10 @@ proc derated_figures {arcs side} {
         set figure [clock_delay $pin $rf $side [dict get $clocks $related]]
       } else {
         set figure [input_delay $related $pin $rf $side]
+      }
+      if {$figure eq "" && $type in {setup_rising hold_rising}} {
+        lappend unmatched [list $pin $related $type $rf]
+        continue
       }
       if {$figure eq ""} {
         error "$pin: no derated path for the $rf $type arc from $related"
