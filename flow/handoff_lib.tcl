@@ -33,7 +33,7 @@ set lines [split [string trimright [read $file] \n] \n]
 close $file
 if {![regexp -line {^\s*time_unit\s*:\s*"1ps"\s*;} [join $lines \n]] ||
     ![regexp -line {^\s*capacitive_load_unit\s*\(\s*1\s*,\s*fF\s*\)} [join $lines \n]]} {
-  utl::error FLW 3 "$view is not in ps and fF"
+  utl::error FLW 170 "$view is not in ps and fF"
 }
 set arcs [view_arcs $lines]
 set figures [derated_figures $arcs $side unmatched]

@@ -84,10 +84,12 @@ proc clock_delay {output rf side clock} {
   return $found
 }
 
-# The latest or earliest delay from an input to an output.
+# The latest or earliest delay from an input to an output. Unconstrained
+# paths count, because the constraints leave the early paths between the
+# clock domains untimed, while the chip may time them.
 proc input_delay {input output rf side} {
   set path_end [lindex [find_timing_paths -from [get_ports $input] -${rf}_to [get_ports $output] \
-                          -path_delay $side] 0]
+                          -path_delay $side -unconstrained] 0]
   if {$path_end eq ""} {
     return ""
   }
@@ -97,7 +99,7 @@ proc input_delay {input output rf side} {
 # The delay of the last stage before an output (cell and net), on the worst
 # path, with its two pins.
 proc last_stage {output rf side} {
-  set path_end [lindex [find_timing_paths -${rf}_to [get_ports $output] -path_delay $side] 0]
+  set path_end [lindex [find_timing_paths -${rf}_to [get_ports $output] -path_delay $side -unconstrained] 0]
   set points [get_property $path_end points]
   set last [lindex $points end]
   set first [lindex $points end-2]
