@@ -99,7 +99,8 @@ check-liberty:
 # handed off, must fail the timing check on the late clock-to-output of
 # rsp_valid and on the setup and hold of req_valid, while the hand-off view of
 # the same mode and corner passes in the same session. The hand-written view
-# has no timing arcs, so the timing check cannot run on it and exits with 2.
+# has no pins for the response buses, so the timing check cannot run on it and
+# exits with 2.
 LIBERTY_TEST = $(CHECKS_OUT)/liberty_test
 LIBERTY_RAW = $(LIBERTY_TEST)/raw/handoff/farad_mle_func_SS.lib
 check-liberty-test:
@@ -135,10 +136,10 @@ check-liberty-test:
 	$(LIBERTY_TIMING) CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=constraints/farad_mle.func.sdc \
 	  CHECK_VIEWS=tests/cases/liberty/supplies_as_inputs.lib CHECK_REPORT=$(LIBERTY_TEST)/no_arcs.txt \
 	  $(CHECK_OPENROAD) checks/liberty_timing.tcl > /dev/null; \
-	  test $$? -eq 2 || { echo "check-liberty-test: the view without arcs did not stop the check"; exit 1; }
+	  test $$? -eq 2 || { echo "check-liberty-test: the view without bus pins did not stop the check"; exit 1; }
 	@grep -q "^FAIL (cannot run)" $(LIBERTY_TEST)/no_arcs.txt || \
-	  { echo "check-liberty-test: the view without arcs was not named"; cat $(LIBERTY_TEST)/no_arcs.txt; exit 1; }
-	@echo "check-liberty-test: supplies as inputs and the view without derates failed, the view without arcs" \
-	  "stopped the timing check, and the rewritten and hand-off views passed"
+	  { echo "check-liberty-test: the view without bus pins was not named"; cat $(LIBERTY_TEST)/no_arcs.txt; exit 1; }
+	@echo "check-liberty-test: supplies as inputs and the view without derates failed, the view without bus" \
+	  "pins stopped the timing check, and the rewritten and hand-off views passed"
 
 .DEFAULT_GOAL := $(goal_before_checks)

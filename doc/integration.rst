@@ -91,7 +91,9 @@ view                      content
 ``farad_mle_MODE_*.lib``  one timing model for each mode (``func``,
                           ``shift``) and corner (SS, TT, FF), each written in
                           its own session so that the fast view keeps fast
-                          delays, and without the input driving cells
+                          delays, without the input driving cells, and with
+                          the sign-off derates in its arcs (Liberty timing
+                          below)
 ``farad_mle.v``           the final Verilog netlist with scan inserted
 ``farad_mle.spef``        extracted parasitics of the routed block (ASAP7 has
                           one set of extraction rules for every corner)
@@ -114,11 +116,206 @@ every ``farad_mle_*.lib`` of the hand-off folder with OpenSTA's
 ``read_liberty`` and fails unless all six views load, VDD and VSS are power
 and ground pins rather than signal pins, and the signal pins match the
 Pins section below by name, direction and width. It also reads the voltage
-map and the related pins from the text of each view.
+map and the related pins from the text of each view. Then, for each mode and
+corner, it compares the view's timing with OpenSTA's reports on the
+database, the SPEF and the mode's constraints, as described under Liberty
+timing.
 
 Since the abstract obstructs all layers over the footprint, chip signals
 are routed around the block, and the chip connects to it only at the
 signal pins and the M9 supply straps.
+
+Liberty timing
+--------------
+
+Each Liberty view is written by OpenSTA's ``write_timing_model`` from the
+routed database, the hand-off SPEF and the mode's sign-off constraints,
+with ``set_driving_cell`` left out because the tool would count the driving
+cell into every arc. The tool does not carry the constraints' derates. Its
+``MakeTimingModel::saveSdc`` swaps the port delays, the port loads, the
+derating factors and the clock insertions out to a backup ``Sdc`` for as
+long as the model is built (``Sdc::swapDeratingFactors(sdc_, sdc_backup_)``).
+Each clock-to-output arc then gets one delay, the late one, since
+``min_max_`` is ``MinMax::max()`` and ``findClkedOutputPaths`` takes
+``delays.value(output_rf, min_max_) - clk_edge->time()``. We confirmed this
+on the base's func SS view: written with the derates in force and again
+after ``unset_timing_derate`` in the same session, the two views are
+identical, and both equal the release 1.1 view apart from its supply pins.
+``write_timing_model`` has no option for derates, only ``-scene``,
+``-library_name`` and ``-cell_name``.
+
+The release 1.1 tables also count the constraints' 4 fF output load twice.
+The load is in place when the constraints first time the design (the port
+budgets need the clock arrivals), so it enters OpenSTA's reduced parasitics,
+and a load that is set aside or changed later does not rebuild them. The
+table therefore starts from the loaded arrival, and a chip adds its own load
+on top. Without derates, the 142 clock-to-output tables of the 1.1 func SS
+view read 8.4 to 11.3 ps above the report at 4 fF, which is why the 1.1
+clock-to-output figures below are short of the derated report by less than
+5%.
+
+From release 1.2 the hand-off session measures every arc again after
+``write_timing_model``, with the derates in force, and writes the figures
+into the view:
+
+- A setup or hold arc gets the derated figure, taken as the tool takes it.
+  That is the data delay from the port (late for setup, early for hold),
+  less or plus the latency of the capturing clock (early for setup, late for
+  hold), plus the library setup or hold time, worst over every register that
+  the input reaches. With the derates removed, this measurement gives the
+  tool's own figures within 0.001 ps for all 742 check figures of the func SS
+  view.
+- A clock-to-output table is moved so that it gives the derated arrival at
+  the port at the constraints' load, and it is scaled about that load by the
+  derate of the port's last stage (the output buffer and its net, 1.05 late
+  and 0.95 early). A timer adds the pin's capacitance in the view (the
+  block's own wire on the net) to the chip's load, so the table is read at
+  4 fF plus that capacitance. The combinational arcs of the shift mode, from
+  ``scan_en`` to ``scan_out``, are treated the same way.
+- The transition tables, the pin capacitances and the clock-tree-path arcs
+  of ``clk`` and ``ctl_clk`` stay as the tool writes them. Derates act on
+  delays and not on slews, and the clock-tree-path arcs give the nominal
+  insertion delay.
+- A check arc that the constraints do not time stays as written and is
+  listed in the hand-off log. In the shift views this is the hold from
+  ``scan_en`` to the ``ctl_clk`` registers, which the constraints leave to
+  the crossing bound.
+
+A Liberty arc has one delay table, which a timer uses for the late and the
+early path alike, so each view carries one side of the clock-to-output. The
+views of the corners in ``HANDOFF_EARLY_CORNERS`` (FF) carry the early one
+and the others the late one. The setup and hold arcs are separate arcs, so
+every view carries both at its own corner.
+
+====== ===================== ================= ==========================================
+view   setup and hold arcs   clock-to-output   serves at the chip
+====== ===================== ================= ==========================================
+SS     derated at SS         late at SS        setup through every port, and hold on
+                                               paths into the block, at SS
+TT     derated at TT         late at TT        the same at TT
+FF     derated at FF         early at FF       hold through every port, and setup on
+                                               paths into the block, at FF
+====== ===================== ================= ==========================================
+
+We treat TT like SS, because the chip's hold on paths from the block's
+outputs is signed off with the FF view, and a typical analysis is read for
+setup and power.
+
+The chip must:
+
+- apply no derate of its own to the block's arcs, since they already carry
+  sign-off's 5% on cells and nets and 10% on the macros. In OpenSTA a
+  derate of exactly 1 on the instance (``set_timing_derate -cell_delay
+  -early 1.0`` and ``-late 1.0`` on it) replaces the chip's own, and no
+  ``-cell_check`` derate may reach the block's setup and hold arcs. The
+  chip's derates on its own cells and nets stay.
+- add its own clock uncertainty, which the arcs leave out as before.
+- take hold on paths that start at a block output from the FF view, or read
+  the FF view as the early library (``read_liberty -min``) beside the SS
+  view (``-max``). We checked on a netlist with one instance of the block
+  that OpenSTA then takes the early arrival from the one and the late from
+  the other. At SS or TT alone such a hold check sees the late
+  clock-to-output, which on ``rsp_valid`` is 66.0 ps after sign-off's
+  early figure at SS.
+- time the block with a propagated clock. Read by OpenSTA on a netlist
+  with one instance of the block, the base's func SS view gives the rise
+  of ``rsp_valid`` 537.247 ps after ``clk`` at 4 fF, the derated report's
+  figure. With an ideal clock OpenSTA subtracts the clock-tree-path arc
+  (400.6 ps) and gives 136.6 ps.
+
+The setup and hold arcs are scalars taken at a 0 ps transition on the input,
+and the clock-to-output at a 0 ps transition on ``clk``, as in sign-off's
+constraints without the driving cells. The transition that the chip's driver
+gives at the pin changes the block's first stage, which the views do not
+model.
+
+``make check-liberty`` compares, for each mode and corner, every ``rsp_*``
+clock-to-output at the constraints' load plus the pin capacitance with the
+worst path's data arrival in OpenSTA's report on the database, the SPEF and
+the mode's constraints (without the driving cells), and the setup and hold
+of every ``req_*`` input, rising and falling, with the worst path's data
+delay, capture latency and library time. A figure more than 1 ps from the
+report fails the check (exit 1), on the side of the clock-to-output that the
+view carries. The other side is listed for ``rsp_valid``. A missing file, a
+missing table or a value that does not parse stops the check with exit 2.
+``make check-liberty-test`` writes the func SS view as ``write_timing_model``
+leaves it, which is what release 1.1 handed off, and shows the check failing
+on it and passing on the hand-off view in the same session.
+
+We measured the views of both revisions against the reports with the
+check of commit 9dab54b, on the release 1.1 databases and SPEF files
+(route-4 and ECO round 2). The 1.2 views were written from the same files
+with the hand-off scripts of commits cac1bc1 to 2e786e6, of which the last
+two change only the shift views. The view that ``make check-liberty-test``
+writes without the derates is byte for byte the release 1.1 func SS view
+once its supplies are rewritten. Each figure below is the view's
+value less the report's, in ps, rising and falling. The four views of a
+corner (base and ECO, func and shift) agree within 0.01 ps, because the
+ECO changed no cell on these paths and the shift mode times them alike.
+
+The release 1.1 views, on the side of the clock-to-output that each view
+now carries:
+
+====== ========================= ================= ================= =====================
+corner ``rsp_valid``             ``req_valid``     ``req_valid``     worst over the ports
+       clock-to-output           setup             hold              (clock-to-output,
+                                                                     setup, hold)
+====== ========================= ================= ================= =====================
+SS     late, -14.4 / -15.8       -30.4 / -31.2     -23.2 / -23.2     16.3, 31.2, 26.9
+TT     late, -11.9 / -12.4       -22.9 / -23.5     -17.0 / -17.0     12.8, 23.5, 19.5
+FF     early, +29.2 / +29.0      -18.7 / -19.2     -13.5 / -13.5     29.6, 19.2, 15.4
+====== ========================= ================= ================= =====================
+
+In every 1.2 view each of these figures is within 0.001 ps of the report,
+for all 37 ``rsp_*`` outputs and all 91 ``req_*`` inputs. The reports
+themselves (base, func) are:
+
+====== ========================= ========================= ================= =================
+corner ``rsp_valid`` late        ``rsp_valid`` early       ``req_valid``     ``req_valid``
+       clock-to-output           clock-to-output           setup             hold
+====== ========================= ========================= ================= =================
+SS     537.247 / 535.563         471.224 / 470.021         -12.072 / 15.374  254.257 / 266.578
+TT     403.199 / 403.279         354.046 / 354.284         -9.116 / 10.125   200.236 / 208.257
+FF     326.765 / 327.434         287.261 / 287.930         -8.618 / 6.634    169.886 / 178.808
+====== ========================= ========================= ================= =================
+
+The side of the clock-to-output that a view does not carry stays apart from
+the report by the difference of the two columns: the SS views are 66.0 /
+65.5 ps late on the early side, the TT views 49.2 / 49.0 ps, and the FF
+views 39.5 / 39.5 ps early on the late side. This is the weakness that
+remains, and the chip must follow the rules above for hold from the outputs.
+We tried to carry both sides in the hand-off. ``write_timing_model`` has no
+option for it. A second ``rising_edge`` group with the early table in the
+same view does not serve, because OpenSTA's Liberty reader keeps one timing
+group for each pin pair and role, and it timed both sides with the same
+table. A second view per corner that carries the other side, read with
+``read_liberty -min`` beside the first with ``-max``, does give both in
+OpenSTA on the netlist with one instance, but the hand-off does not write
+such views.
+
+The clock-to-output tables are exact at 4 fF and hold within 1 ps of the
+report from 1.44 to 11.52 fF on every ``rsp_*`` output. We measured this on
+the base's func SS and FF views, with the SPEF read again after each change
+of load so that the reduced parasitics follow it. Outside that range the view
+is early against the report, because the tables scale the output buffer's
+own delay and leave out the resistance of the block's wire to the pin:
+
+====== ====================== ====================== =========================
+load   SS, ``rsp_valid``      FF, ``rsp_valid``      worst output (SS, FF),
+       rise / fall            rise / fall            ``rsp_rlp[11]`` rise
+====== ====================== ====================== =========================
+1.44   +0.16 / +0.14          +0.14 / +0.13          +0.31, +0.27
+2.88   +0.06 / +0.04          +0.05 / +0.04          +0.11, +0.10
+4.00   0.00 / 0.00            0.00 / 0.00            0.00, 0.00
+8.00   -0.21 / -0.19          -0.20 / -0.20          -0.43, -0.37
+11.52  -0.40 / -0.36          -0.36 / -0.34          -0.80, -0.68
+16.00  -0.63 / -0.55          -0.58 / -0.52          -1.26, -1.08
+23.04  -1.00 / -0.84          -0.91 / -0.80          -1.99, -1.68
+====== ====================== ====================== =========================
+
+A chip that loads an output with more than 11.5 fF must add the difference
+above to the block's clock-to-output on the late side, or time that path on
+the block's netlist and SPEF.
 
 Pins
 ----
