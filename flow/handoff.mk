@@ -53,4 +53,4 @@ $(eval $(call handoff_views,$(ECO),ECO_PERIOD,$(ECO_STAMPS)/finish.sha,$(ECO_ENV
 # BOTH REVISIONS
 # The ECO revision's views need its rounds, which eco-finish runs on the
 # frozen base when their stamps have changed.
-handoff: place cts route post finish gds $(BUILD_DIR)/handoff/SHA256SUMS eco-finish $(ECO)/handoff/SHA256SUMS
+handoff: place cts route post vt finish gds $(BUILD_DIR)/handoff/SHA256SUMS eco-finish $(ECO)/handoff/SHA256SUMS
