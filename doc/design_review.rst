@@ -2,7 +2,9 @@ Design review
 =============
 
 The architecture was reviewed against the requirements before any design
-work, and a second reading of the plan later added four cases. Each row
+work, and a second reading of the plan later added four cases. The plan for
+late changes (spare cells in release 1.2, a metal-only change in 1.3) had a
+review of its own. Each row
 gives the failing case in short, its severity, the fix now in the
 specification and RTL, and the testbench run (``+test=NAME``) or flow run
 that covers it. Runs are listed in ``runs/README.rst``.
@@ -150,3 +152,62 @@ Second review
        any word read overrides a miss.
      - ``ecc``: a double-bit error in S0 for a group in 224/4 with no
        group result, and for a group outside 224/4.
+
+Review of the late-change plan
+------------------------------
+
+The rows below are the findings that release 1.2 covers. Finding L5 (the
+planted faults of the 1.3 condition) belongs to release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The hand-off views come from ``write_timing_model``, which sets the
+       SDC's derates aside and keeps the late clock-to-output of each arc,
+       so a chip that times the block from them does not see the derated
+       interface timing of sign-off (about 26 ps on the 515 ps clock to
+       ``rsp_valid`` at SS).
+     - serious
+     - Measure each view against a derated report of the same path and
+       bring it within 1 ps where the views can carry it, the SS view late
+       and the FF view early. The integration notes say which view serves
+       which check.
+     - ``make check-liberty`` compares each view with the derated report,
+       and failed on a view of release 1.1.
+   * - L2
+     - The tree stage removes every buffer that drives nothing, so it would
+       delete every spare buffer or stop on a don't-touch one (ODB-0362). A
+       don't-touch spare flop stops the tree builder (ODB-0370).
+     - serious
+     - Spare gates are don't-touch and spare flops fixed but free. The
+       buffer removal passes over ``spare_*`` by name.
+     - Run route-5 through the tree stage, with the spare census after it
+       on every stage's database. The old removal stopped with ODB-0362 on
+       a spare buffer when run on the spare database.
+   * - L3
+     - A spare flop with its clock tied low stops placement's
+       ``check_setup -no_clock``, the floorplan check's scan section, the
+       chain stitcher and the clock and clock-slew checks.
+     - serious
+     - Each of them knows the spares by name and still fails on any other
+       unclocked or unenabled flop.
+     - Each script failed once on a database with a spare flop renamed
+       out of ``spare_*`` (``runs/route-pass5.rst``), and CI passes with
+       the spares in.
+   * - L4
+     - A metal-only change that is compared only with a rebuild of 1.2
+       passes even if the rebuild has drifted from the taped-out release.
+     - serious
+     - The 1.2 records give the SHA-256 of both revisions' ``6_final.def``
+       and ``6_final.v``. The 1.3 stage compares the rebuilt files with
+       them and stops before any edit when they differ.
+     - The hashes in ``runs/route-pass5.rst`` and
+       ``runs/eco-806-route5.rst``. The comparison itself is run by the
+       1.3 stage.

@@ -506,6 +506,13 @@ padded and nothing was cut to move the count toward the estimate.
 Netlist freeze
 --------------
 
+Release 1.2 is frozen on the route-5 database, built from an empty build
+folder by the flow of commit 49ab5b7 up to the post-route round and
+finished by the Vt stage and the stages after it at commit 026c498
+(``runs/route-pass5.rst``). Its RTL is the frozen 92b6c97, as in 1.1. It
+adds the spare cells of the floorplan section, so every stage from
+placement on differs from 1.1's. Its ECO revision is not yet built.
+
 Release 1.1 is frozen on the route-4 database, built from an empty build
 folder by the flow of commit be0106a and finished by that of commit
 0c2b7cb, which removed the Vt stage and wrote the same final DEF
