@@ -186,6 +186,37 @@ scripts.
      - 0
      - 5,676
 
+   * - route-5
+     - 92b6c97
+     - post-route round
+     - 840
+     - -4.1
+     - -4.1
+     - +6.8
+     - 0
+     - 0
+     - 5,772 (40,143 cells, 756 spares)
+   * - route-5
+     - 92b6c97
+     - Vt stage, GDS, sign-off
+     - 840
+     - +9.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 5,772 (40,143 cells, 756 spares)
+   * - eco-2 (1.2)
+     - 92b6c97
+     - ECO round 2, stopped in routing
+     - 806
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 marker
+     - n/a
+
    * - eco-1 (1.1)
      - 92b6c97
      - ECO round 1
@@ -229,3 +260,5 @@ Records of the runs that decided something:
 - ``route-pass4.rst``: the fourth pass, the base of release 1.1, with the
   corrected clock tree and post-route stages and without the Vt stage.
 - ``eco-806-route4.rst``: the ECO rounds of release 1.1 on route-4.
+- ``route-pass5.rst``: route-5, the base of release 1.2 with spare cells,
+  and its ECO round 2 that stopped in routing.
