@@ -255,7 +255,7 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index 0bd80cd..a206813 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -9,6 +9,11 @@ route list into every table word that a lookup can reach, and the lookup
+@@ -9,6 +9,11 @@
  model in the same file gives every expected response. All cases are built for
  ``ENTRIES_PER_BUCKET`` = 4.
  
@@ -267,7 +267,7 @@ index 0bd80cd..a206813 100644
  The folders ``eco_changes`` and ``eco_clock_spacing`` are exceptions.
  Their scripts write, at run time and into ``build/eco/test/``, the small DEF
  files on which ``make eco-test`` shows that the ECO change count passes a
-@@ -136,10 +141,10 @@ route of the longest covering group prefix that has one applies, because the
+@@ -145,10 +150,10 @@
  builder copies it into the result word of every longer group prefix. Labels
  are result word addresses in the workload, rpf and small cases.
  
@@ -282,7 +282,7 @@ index 0bd80cd..a206813 100644
  
  Cases
  -----
-@@ -153,6 +158,7 @@ ecc       1,210 + 110  618      656       pass
+@@ -162,6 +167,7 @@
  probe     892          870      912       drop, then pass, then punt
  rpf       620          236      247       drop
  small     554          400      451       drop
@@ -290,7 +290,7 @@ index 0bd80cd..a206813 100644
  ========= ============ ======== ========= ==========================================================
  
  workload
-@@ -164,7 +170,10 @@ workload
+@@ -173,7 +179,10 @@
     The mix is 10,025 (S,G) hits (3,145 of them in overflow), 4,540 (\*,G) hits
     (1,184 with no source result and 3,356 after an overflow probe), 2,425
     misses with no (\*,G), 1,478 with no group result and 1,532 with the group
@@ -302,7 +302,7 @@ index 0bd80cd..a206813 100644
  
  random
     32 source and 31 group prefixes, 270 (S,G) and 20 (\*,G) routes, with
-@@ -219,3 +228,28 @@ small
+@@ -228,3 +237,28 @@
     prefixes 232.0.0.0/8, 232.1.1.0/24 and 239.1.2.3/32, four (S,G) and two
     (\*,G) routes. The 400 requests mix every outcome except error, for the
     reset and register runs.
