@@ -181,6 +181,10 @@ database gave::
     figures: ... cell_area_um2=5771.7 ... power_mw=97.965 period_ns=0.84 setup_slack_ns=0.009922 hold_slack_ns=0.006838 ...
     SIGNOFF PASS farad_mle-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The same command with ``--release`` (and its own ``--out``) then gave
+``SIGNOFF PASS farad_mle-base: 29 passed``, with ``PASS lock 2 of 2`` and
+``PASS record 21 of 21``.
+
 The own checks all passed on it: the census (42 groups, 756 spares as
 planned, each kind within 22.2 um), scan shift (16 chains, 42 spare flops
 outside them), reset, SLVT share 10.35%, starting utilization 52.00%,
@@ -209,8 +213,6 @@ other. The ECO revision of 1.2 is therefore not built, and its record
 Not checked
 -----------
 
-- The ``--release`` run of the base was started after the record run;
-  its result is not in this record.
 - The ECO revision of 1.2, its sign-off runs and own checks, and the
   fresh-clone rebuild of release 1.2.
 - The cause of the higher register clock-pin slew after routing.
