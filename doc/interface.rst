@@ -127,8 +127,16 @@ addr   name              type  reset     content
 STATUS resets to busy set and every other control-side bit clear. Bits 3, 4,
 6, 7 and 8 are the core's signals after their synchronizers. ``ctl_irq`` is
 high while any bit of IRQ_STATUS is set together with its enable bit.
-IRQ_STATUS bit 0 is set when the synchronized error flag rises, and bit 1
-when a command ends (done or aborted).
+IRQ_STATUS bit 0 is set at each rise of the core's error flag, an error in
+the same cycle as a clear counting as one. Each rise reaches the control
+side as a notice that the core holds until the control side's copy of it
+comes back, a round trip of at most six ``ctl_clk`` periods and seven core
+cycles. Rises closer together than that set it for the first, and once more
+for the rest when the round trip ends. A control reset clears it, and a flag
+that is up at the reset sets it again only at its next rise. A rise less
+than two ``ctl_clk`` periods before a core reset may set nothing, since the
+reset also clears the flag. Bit 1 is set when a command ends (done or
+aborted).
 
 Table numbers
 ~~~~~~~~~~~~~

@@ -314,7 +314,12 @@ Table writes
 Software writes the staging registers and then the command register over the
 control port. A command crosses to the core by a four-phase handshake: a
 request from the control side, and from the core either an acknowledge or an
-abort, each through a two-flop synchronizer. The staging fields are held
+abort, each through a two-flop synchronizer. Each rise of the sticky error
+flag, an error in the cycle of a clear included, raises an error notice that
+crosses by a handshake of its own: the control side sets IRQ_STATUS bit 0 at
+the notice's rise and returns its synchronized copy, and the core drops the
+notice when that copy comes back. A rise while a notice is up waits and
+raises the next one. The staging fields are held
 stable while the request is up and cross as qualified data. The SEC-DED
 encoders sit on that crossing. The core takes the request, loads the encoded
 word (with the error-injection mask applied) into the core staging register,

@@ -15,6 +15,8 @@ module mle_core_cmd (
   output logic         core_abort,
   output logic         core_active,
   output logic         error_flag,
+  output logic         error_notice,
+  input  logic         notice_taken,
   input  logic         req_valid,
   output logic         token_valid,
   output logic         token_write,
@@ -62,6 +64,8 @@ module mle_core_cmd (
   logic        snapshot;
   logic        sec_event;
   logic        ded_event;
+  logic        error_rise;
+  logic        notice_pending;
   logic [15:0] sec_base;
   logic [15:0] ded_base;
   logic        readback_load;
@@ -184,6 +188,31 @@ module mle_core_cmd (
       sec_count <= sec_event && sec_base != 16'hFFFF ? sec_base + 16'd1 : sec_base;
       ded_count <= ded_event && ded_base != 16'hFFFF ? ded_base + 16'd1 : ded_base;
       error_flag <= (error_flag && !(snapshot && clear)) || ded_event;
+    end
+  end
+
+  // ERROR NOTICE
+  // Each rise of the flag is handed to the control side as a four-phase
+  // handshake: the notice stays up until the control side's synchronized
+  // copy comes back. A rise while a notice is up or still being taken down
+  // waits as pending and raises the next notice, so no rise is lost however
+  // short the flag's low phase, and a notice that falls, as at a core reset,
+  // sets nothing. An error in the cycle of a snapshot with clear is a rise,
+  // since the clear comes before the count.
+  assign error_rise = ded_event && (!error_flag || (snapshot && clear));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_notice <= 1'b0;
+      notice_pending <= 1'b0;
+    end else if (error_notice) begin
+      error_notice <= !notice_taken;
+      notice_pending <= notice_pending || error_rise;
+    end else if (!notice_taken && (notice_pending || error_rise)) begin
+      error_notice <= 1'b1;
+      notice_pending <= 1'b0;
+    end else begin
+      notice_pending <= notice_pending || error_rise;
     end
   end
 

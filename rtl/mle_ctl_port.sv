@@ -15,6 +15,7 @@ module mle_ctl_port (
   input  logic         active_sync,
   input  logic         core_reset_sync,
   input  logic         error_flag_sync,
+  input  logic         error_notice_sync,
   output logic [246:0] stage_data,
   output logic [7:0]   stage_address,
   output logic [4:0]   stage_table,
@@ -52,7 +53,7 @@ module mle_ctl_port (
   logic             done;
   logic             aborted;
   logic [1:0]       request_history;
-  logic             error_flag_previous;
+  logic             notice_previous;
   logic [1:0]       irq_enable;
   logic [1:0]       irq_status;
   logic [1:0]       irq_enable_next;
@@ -151,10 +152,14 @@ module mle_ctl_port (
   end
 
   // INTERRUPTS
-  assign error_rise = error_flag_sync && !error_flag_previous;
+  // Bit 0 is set at each rise of the core's error notice, which the core
+  // raises once for each rise of its error flag (mle_core_cmd). The previous
+  // value follows the notice through a control reset, so a notice that is up
+  // at the reset sets nothing.
+  assign error_rise = error_notice_sync && !notice_previous;
 
   always_ff @(posedge ctl_clk) begin
-    error_flag_previous <= error_flag_sync;
+    notice_previous <= error_notice_sync;
   end
 
   always_comb begin

@@ -49,6 +49,7 @@ module mle_table_port (
   logic         active_sync;
   logic         core_reset_sync;
   logic         error_flag_sync;
+  logic         error_notice_sync;
 
   // core domain
   logic         request_sync;
@@ -56,6 +57,8 @@ module mle_table_port (
   logic         core_abort;
   logic         core_active;
   logic         error_flag;
+  logic         error_notice;
+  logic         notice_taken;
   logic [255:0] readback_data;
   logic [15:0]  sec_snapshot;
   logic [15:0]  ded_snapshot;
@@ -86,6 +89,7 @@ module mle_table_port (
     .active_sync        (active_sync),
     .core_reset_sync    (core_reset_sync),
     .error_flag_sync    (error_flag_sync),
+    .error_notice_sync  (error_notice_sync),
     .stage_data         (stage_data),
     .stage_address      (stage_address),
     .stage_table        (stage_table),
@@ -107,6 +111,13 @@ module mle_table_port (
     .clk     (clk),
     .data_in (request),
     .data_out(request_sync)
+  );
+
+  // The control side's copy of the error notice goes back as its answer.
+  mle_sync u_notice_taken_sync (
+    .clk     (clk),
+    .data_in (error_notice_sync),
+    .data_out(notice_taken)
   );
 
   mle_stage_encode u_stage_encode (
@@ -135,6 +146,8 @@ module mle_table_port (
     .core_abort         (core_abort),
     .core_active        (core_active),
     .error_flag         (error_flag),
+    .error_notice       (error_notice),
+    .notice_taken       (notice_taken),
     .req_valid          (req_valid),
     .token_valid        (token_valid),
     .token_write        (token_write),
@@ -184,6 +197,12 @@ module mle_table_port (
     .clk     (ctl_clk),
     .data_in (error_flag),
     .data_out(error_flag_sync)
+  );
+
+  mle_sync u_error_notice_sync (
+    .clk     (ctl_clk),
+    .data_in (error_notice),
+    .data_out(error_notice_sync)
   );
 
 endmodule

@@ -84,9 +84,15 @@ reason = "the command request is a level that the core samples through two flops
 scheme = "synchroniser"
 from = ["u_table_port.u_core_cmd.core_acknowledge_reg", "u_table_port.u_core_cmd.core_abort_reg",
         "u_table_port.u_core_cmd.core_active_reg", "u_table_port.u_core_cmd.error_flag_reg",
-        "u_reset_sync.sync_stage2_reg"]
+        "u_table_port.u_core_cmd.error_notice_reg", "u_reset_sync.sync_stage2_reg"]
 modes = ["func", "shift"]
-reason = "the core's handshake levels, error flag and reset state reach the control side through two flops each"
+reason = "the core's handshake levels, error flag, error notice and reset state reach the control side through two flops each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_port.u_error_notice_sync.sync_stage2_reg"]
+modes = ["func", "shift"]
+reason = "the control side's copy of the error notice goes back to the core as a level through two flops"
 
 [[crossing]]
 scheme = "qualified"
