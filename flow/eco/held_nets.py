@@ -239,6 +239,10 @@ def violations(arguments):
             raise Unreadable(f"{kind} between clock nets {pair}, which the round may not move")
         nets.update(movable)
         print(f"new marker: {kind} between {' and '.join(pair)}")
+    # A marker can move between neighbours of one net when each pass frees
+    # only one of them, so the nets of the last pass's markers are freed again.
+    if nets and arguments.also:
+        nets.update(line.strip() for line in open(arguments.also) if line.strip())
     open(arguments.output, "w").write("".join(f"{name}\n" for name in sorted(nets)))
     print(f"{len(new)} markers that the base does not have, {len(nets)} nets to route again")
 
@@ -323,6 +327,7 @@ def main():
     command.add_argument("--round-report", required=True)
     command.add_argument("--base-report", required=True)
     command.add_argument("--output", required=True)
+    command.add_argument("--also", help="file with nets to route again with the new markers' nets, if any")
     command = commands.add_parser("splice", help="puts the routed nets into the placed DEF")
     command.add_argument("--placed", required=True)
     command.add_argument("--nets", required=True, help="file with the names of the routed nets")

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Routes the nets that ECO round $1 rewired, with every other net held, and
-# routes again the nets of any routing marker that the frozen base lacks.
+# routes again the nets of any routing marker that the frozen base lacks,
+# together with the nets that the pass before routed for its markers.
 # Every net that went to the router is listed in round_$1_routed.nets.
 set -eu
 round=$1
@@ -37,8 +38,10 @@ while [ -s ${scratch}_${pass}.nets ]; do
       openroad -threads $ECO_ROUTE_THREADS -no_init -no_splash -exit -log ${logs}_check_${pass}_${database}.log \
       flow/eco/check.tcl >/dev/null
   done
+  also=""
+  if [ $pass -gt 1 ]; then also="--also ${scratch}_${pass}.nets"; fi
   python3 flow/eco/held_nets.py violations --placed ${scratch}_${pass}.def --round-report ${scratch}_${pass}_round.rpt \
-    --base-report ${scratch}_${pass}_base.rpt --output ${scratch}_$((pass + 1)).nets
+    --base-report ${scratch}_${pass}_base.rpt --output ${scratch}_$((pass + 1)).nets $also
   pass=$((pass + 1))
 done
 sort -u ${scratch}_all.nets > $eco/round_${round}_routed.nets
