@@ -409,17 +409,18 @@ after its reset pin rises as 1, 2, 3 and so on. We follow its rules:
   not appear, and no later response appears for a request accepted before
   the reset.
 - A control access sampled at ``ctl_clk`` edge 4 or later after
-  ``ctl_rst_n`` rises is served. An earlier access is held off and waits
-  with ``ctl_req`` high until edge 4, so none is lost.
+  ``ctl_rst_n`` rises is served, except that staging and command writes
+  still wait for the busy flag. An access that is held off waits with
+  ``ctl_req`` high, so none is lost.
 
 In the RTL, when the first synchronizer stage sees the pin high at edge
 1, the core leaves reset after edge 2 and already takes requests sampled
 at edge 2. The control port opens one edge after its synchronizer
 releases, and serves from edge 4. A pin that rises too close to edge 1 is
 seen one edge later. The core then takes requests from edge 3, still
-within the rule, but the control port serves from edge 5. A master that
-holds ``ctl_req`` until ``ctl_ack`` loses nothing, and a ``ctl_rst_n``
-driven from a ``ctl_clk`` register keeps edge 4.
+within the rule, but the control port serves from edge 5 and busy clears
+at edge 6. A master that holds ``ctl_req`` until ``ctl_ack`` loses nothing,
+and a ``ctl_rst_n`` driven from a ``ctl_clk`` register keeps edge 4.
 
 Either domain may be reset alone, while the other keeps running:
 
@@ -437,14 +438,11 @@ kept                read-back and snapshot registers             staging data, a
 command in flight   aborted if its request is still up (STATUS   carried out or not, and never half
                     aborted), and software issues it again. The  written. Busy holds off the next command
                     word is written or not, never half written.  until the core is idle.
-control port        commands, staging writes and READBACK and    every access held off until edge 4, as
-                    snapshot reads held off until the core's     above
+control port        commands, staging writes and READBACK and    held off around the reset, as above
+                    snapshot reads held off until the core's
                     reset is seen released, other registers
                     served
 =================== ============================================ ============================================
-
-STATUS resets to busy set. Busy clears once the synchronized core side
-shows neither acknowledge, abort nor activity.
 
 Port timing
 -----------

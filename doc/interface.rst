@@ -89,7 +89,8 @@ The port holds off:
 - every access while ``ctl_rst_n`` is asserted or its synchronizer has not
   released it (edges 1 to 3 after it rises). The assertion passes the same
   synchronizer, so an access sampled at the first two edges after
-  ``ctl_rst_n`` falls may still be served;
+  ``ctl_rst_n`` falls may still be served, even when the second of them
+  comes after ``ctl_rst_n`` rises;
 - writes to the staging and command registers while the busy flag is set or
   the core is in reset;
 - reads of the read-back and snapshot registers while the busy flag is set
@@ -99,7 +100,7 @@ Register map
 ------------
 
 Addresses are register numbers. Unlisted addresses read 0 and ignore writes,
-and are always served.
+and are always served. Bits outside a register's named fields read 0.
 
 ====== ================= ===== ========= ============================================
 addr   name              type  reset     content
@@ -109,7 +110,8 @@ addr   name              type  reset     content
 0x07   STAGE_DATA7       RW    none      staging data bits 255:224
 0x08   STAGE_ADDR        RW    none      [7:0] word address, [12:8] table number
 0x09   STAGE_INJECT      RW    none      [7:0] bit A, [8] flip A, [23:16] bit B, [24] flip B
-0x0A   COMMAND           RW    0         [1:0] op, [2] clear, [5:4] miss action
+0x0A   COMMAND           RW    0         [1:0] op, [2] clear (snapshot only), [5:4]
+                                         miss action
 0x0B   STATUS            RO    see text  [0] busy, [1] done, [2] aborted, [3] core in
                                          reset, [4] error flag, [5] request, [6]
                                          acknowledge, [7] abort, [8] core active
@@ -124,8 +126,10 @@ addr   name              type  reset     content
 0x1F   ID                RO    constant  0x464D4C45
 ====== ================= ===== ========= ============================================
 
-STATUS resets to busy set and every other control-side bit clear. Bits 3, 4,
-6, 7 and 8 are the core's signals after their synchronizers. ``ctl_irq`` is
+STATUS resets to busy set and every other control-side bit clear. Writing
+COMMAND clears done and aborted. After a control reset with the core idle,
+busy clears at the fifth ``ctl_clk`` edge after ``ctl_rst_n`` rises. Bits 3,
+4, 6, 7 and 8 are the core's signals after their synchronizers. ``ctl_irq`` is
 high while any bit of IRQ_STATUS is set together with its enable bit.
 IRQ_STATUS bit 0 is set at each rise of the core's error flag, an error in
 the same cycle as a clear counting as one. Each rise reaches the control
@@ -170,8 +174,10 @@ selects it.
 op name           action
 == ============== ==========================================================
 0  write          encode the staging data for the table's word width, flip
-                  the injection bits, and write the code word at the staging
-                  address in the next idle slot
+                  the injection bits (two flips of one bit cancel, and an
+                  index at or beyond the table's code-word width flips
+                  nothing), and write the code word at the staging address
+                  in an idle request slot
 1  read-back      read the code word at the staging address, raw (stored
                   inversions and any errors included), into READBACK0 to 7,
                   zero-extended to 256 bits
@@ -179,42 +185,53 @@ op name           action
                   SEC_COUNT, DED_COUNT and ERROR_SNAPSHOT; with clear set,
                   then clear the counters and the error flag
 3  miss action    set the core's miss action to field [5:4] (0 pass, 1 drop,
-                  2 punt; 3 is taken as punt)
+                  2 punt; 3 is stored as 2, punt)
 == ============== ==========================================================
 
 A command ends when the core acknowledges (STATUS done) or aborts (STATUS
 aborted), and the busy flag clears once the core side is idle again. A write
-or read-back waits for an idle request slot; a snapshot and a miss-action
-command do not. Software polls STATUS until busy is clear, or waits for the
-command-end interrupt.
+or read-back takes the first idle request slot sampled at ``clk`` edge 5 or
+later after the ``ctl_clk`` edge that serves COMMAND, counting the first
+``clk`` edge after it as 1 (edge 6 where the request's synchronizer resolves
+a cycle late). A snapshot and a miss-action command wait for no slot.
+Software polls STATUS until busy is clear, or waits for the command-end
+interrupt.
 
 Where requests meet
 -------------------
 
-======================================================= ==========================================
-case                                                    outcome
-======================================================= ==========================================
-lookup before the command's slot, any bank              sees the old word
-lookup after the command's slot, any bank               sees the new word
-read-back against lookups                               reads the word as the slot finds it
-two commands back to back                               the second is held off until the first
-                                                        has ended and the core is idle
-staging or command write during busy                    held off, served when busy clears
-read of READBACK or snapshot registers during busy      held off, served when busy clears
-read of control-side registers during busy              served
-any access during the control reset                     held off
-command, READBACK or snapshot access during core reset  held off, served after the core's reset
-                                                        state is seen released
-command in flight at a control reset                    carried out or not, never half written;
-                                                        busy holds off the next command until
-                                                        the core is idle
-command in flight at a core reset                       aborted, or done if the core acknowledged
-                                                        first; the word is written or not, never
-                                                        half written
-request sampled at edges 1 to 3 after rst_n rises       may be dropped
-request sampled at edge 4 after rst_n rises             accepted, with its response 26 cycles on
-control access sampled at edge 4 after ctl_rst_n rises  served as usual
-error flag against a snapshot with clear                an error in the same cycle as the clear is
-                                                        counted after it (the order is fixed: copy,
-                                                        clear, then count)
-======================================================= ==========================================
+================================================================ ==========================================
+case                                                             outcome
+================================================================ ==========================================
+lookup before the command's slot, any bank                       sees the old word
+lookup after the command's slot, any bank                        sees the new word
+read-back against lookups                                        reads the word as the slot finds it
+miss-action command against lookups                              a response takes the miss action in force
+                                                                 when it is formed, so every response after
+                                                                 the command ends has the new action, and
+                                                                 none goes back to the old one
+two commands back to back                                        the second is held off until the first
+                                                                 has ended and the core is idle
+staging or command write during busy                             held off, served when busy clears
+read of READBACK or snapshot registers during busy               held off, served when busy clears
+read of control-side registers during busy                       served
+any access during the control reset                              held off
+command, READBACK or snapshot access during core reset           held off, served after the core's reset
+                                                                 state is seen released
+command served during a core reset that STATUS does not yet show aborted, or carried out with STATUS done;
+                                                                 never half written
+command in flight at a control reset                             carried out or not, never half written.
+                                                                 STATUS done and aborted stay clear for it,
+                                                                 and IRQ_STATUS bit 1 is not set. Busy
+                                                                 holds off the next command until the core
+                                                                 is idle
+command in flight at a core reset                                aborted, or done if the core acknowledged
+                                                                 first; the word is written or not, never
+                                                                 half written
+request sampled at edges 1 to 3 after rst_n rises                may be dropped
+request sampled at edge 4 after rst_n rises                      accepted, with its response 26 cycles on
+control access sampled at edge 4 after ctl_rst_n rises           served as usual
+error flag against a snapshot with clear                         an error in the same cycle as the clear is
+                                                                 counted after it (the order is fixed: copy,
+                                                                 clear, then count)
+================================================================ ==========================================

@@ -365,10 +365,10 @@ Core reset alone
 - Responses that were due in the first three cycles after ``rst_n`` falls
   may or may not appear. After that, no response appears until the requests
   accepted after the reset.
-- A request that is still up after a core reset is answered with an abort,
-  not carried out, and the status shows the command as aborted. A command cut
-  by a core reset may or may not have written its word. Software issues it
-  again.
+- A request that the core sees up when its reset ends is answered with an
+  abort, not carried out, and the status shows the command as aborted. A
+  command cut by a core reset may or may not have written its word.
+  Software issues it again.
 - The read-back and snapshot registers are not reset, so a control read
   never sees them change under a core reset.
 
@@ -384,9 +384,9 @@ Control reset alone
   that it captured, and its acknowledge can never end a later command.
 - A command in flight at a control reset may or may not be carried out. It
   is never half written.
-- The control port gives no ``ctl_ack`` while its own reset is asserted.
-  Counting ``ctl_clk`` rising edges after ``ctl_rst_n`` rises, accesses
-  sampled at edge 4 or later are served.
+- The control port holds off accesses around its own reset with the edge
+  counts of the interface specification (control port), and staging and
+  command writes then wait for the busy flag as well.
 
 Clocks, scan and gating
 -----------------------
