@@ -141,7 +141,8 @@ Second review
        rises is not defined.
      - serious
      - A request sampled at the fourth rising edge after ``rst_n`` rises,
-       or later, is accepted. The same rule holds for the control port.
+       or later, is accepted. The same rule holds for the control port,
+       where staging and command writes also wait for busy to clear.
      - ``core_reset`` and ``ctl_reset``: an access at exactly edge 4.
    * - 15
      - A double-bit error in a source word of a lookup whose group misses
