@@ -84,4 +84,7 @@ rpf-validate:
 	  signoff validate $(RPF)/farad_mle-$$variant.toml || exit 1; \
 	done
 
+# METAL CHANGE
+include eco/rpf/metal.mk
+
 .DEFAULT_GOAL := $(goal_before_rpf)
