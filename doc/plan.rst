@@ -196,9 +196,104 @@ miss cases, the latency and the throughput are unchanged, and a double-bit
 error still gives error and punt. An interface numbered 1023 can no longer
 be a strict RPF interface. Releases 1.0 to 1.2 compare 1023 like any other
 value. The 1.3 revisions carry the change in metal alone, on the spare
-cells of 1.2, and their RTL is the frozen RTL with the patch in ``eco/``. ``rsp_rlp`` is the winner's pointer for both hit classes
-and 0 for miss and error. The miss action is a core register, set by command
-and reset to drop.
+cells of 1.2, and their RTL is the frozen RTL with the patch in ``eco/``.
+``rsp_rlp`` is the winner's pointer for both hit classes and 0 for miss and
+error. The miss action is a core register, set by command and reset to drop.
+
+Release 1.3 in metal
+^^^^^^^^^^^^^^^^^^^^
+
+The wildcard is added beside the 1.2 compare, which stays as it is. Pass is
+action 0 and the response register clears ``rsp_action`` on reset and on an
+idle cycle, so the D input of each ``rsp_action`` flop can simply be forced
+to 0 when
+
+``wild = !walk_ded & !probe_ded & (bucket_hit ? &bucket_entry[9:0] : overflow_hit ? &overflow_entry[9:0] : star_found & &star_entry[9:0])``
+
+With no double-bit error and a winner of interface 1023 the patched RTL
+passes, and in every other case the D input keeps its 1.2 value, so an
+error still punts. The terms are read from the registers that feed the
+response unit, since register names survive every stage of the flow while
+the compare's inner nets do not.
+
+=============================== =========================================
+term                            register
+=============================== =========================================
+``bucket_hit``                  ``u_probe.u_bucket_delay.stage[111]``
+``bucket_entry[9:0]``           ``u_probe.u_bucket_delay.stage[93:84]``
+``overflow_hit``                ``u_probe.overflow_hit``
+``overflow_entry[9:0]``         ``u_probe.overflow_entry[9:0]``
+``star_found``                  ``u_result_delay.stage[209]``
+``star_entry[9:0]``             ``u_result_delay.stage[191:182]``
+``walk_ded``                    ``u_result_delay.stage[180]``
+``probe_ded``                   ``u_probe.probe_ded``
+=============================== =========================================
+
+The stage numbers follow the packing of each delay line, and ``make
+rpf-taps`` proves on the frozen RTL that each register is the response
+unit's input. The flops have only QN, so every term arrives inverted and
+each all-ones test is an OR and NOR tree. Where repair has buffered a
+register output, the edit reads the buffered copy nearest its spare.
+
+The change takes 21 spare gates in five groups:
+
+========= ======================================= ==============================
+group     spares                                  function
+========= ======================================= ==============================
+g23       or4, nor3, nor2, and4                   star winner is a wildcard
+g37       or4, nor2, nor3                         bucket bits 0 to 4, star bits
+                                                  6 to 8
+g25       or4, nor3, nor2, and4, inv1, nand3,     overflow winner, bucket
+          aoi21, oai21                            winner, winner select
+g26       or4, nor2, nor3, nand3                  bucket bits 5 to 9, overflow
+                                                  bits 6 and 7 with the hit,
+                                                  ``wild`` with both errors
+g33       ao22, and4                              the two D inputs
+========= ======================================= ==============================
+
+The new nets are named ``rpf_*`` by what they carry (``rpf_star_wild``,
+``rpf_winner_wild``, ``rpf_action_kept``, ``rpf_action_d0``). The logic has
+35 inputs. Only the OR4, NOR3 and NOR2 of a group take the inverted
+register outputs directly, which is 9 inputs a group less one for each OR4
+that feeds a NOR. The 30 interface bits with ``star_found`` and
+``overflow_hit`` fill exactly those gates of four groups, and the select, the
+error term and the two D gates add the rest. We
+use the four groups nearest the probe's output registers (g23 about 10 um
+from them, g25, g26 and g37 20 to 25 um) and put the two D gates in g33,
+12 um from the ``rsp_action`` flops. The reset path into ``rsp_action[0]``
+runs through its gate, and the gate loses least there:
+
+======================== ============ ============ ============ ============
+``rsp_action`` D slack   [0] at 840   [1] at 840   [0] at 806   [1] at 806
+======================== ============ ============ ============ ============
+1.2                      +75.8        +103.6       +41.8        +69.6
+1.3, D gates in g33      +18.6        +44.1        -15.4        +10.1
+1.3, D gates in g26      +8.5         +25.1        -25.5        -8.9
+======================== ============ ============ ============ ============
+
+These are placement figures in ps (route-5's netlist, ideal clocks), and the
+new logic itself has 250 ps of slack at 840 ps. The 806 ps revision is
+therefore at risk at ``rsp_action[0]`` and is judged on its routed
+database.
+
+The edit clears don't-touch on the used spares. It clears it on a tie net
+only while cutting that net's pins and then sets it again, since the net
+still ties its group's other spares. The census then holds every other
+spare as it was. After the change the nearest tied OR4, NOR3 and NOR2 is
+39.5 um from the probe area, where it was 22.2 um, so a later change there
+reaches farther.
+
+The edit touches 67 nets: the 21 new ones, 35 register outputs, the two
+old D nets and nine tie nets. ``make rpf-base`` and ``make rpf-eco`` copy the
+1.2 database into ``build/rpf-base/frozen`` (``build/rpf-eco/frozen``) with
+its hashes, make the edit inside an incremental global route, and route
+only the touched nets with every other net held, as the ECO rounds do. Fill
+must then find no gap, and the final views are written as the base flow
+writes them. The targets then run the census, the cell count (no standard
+cell may be added, removed, moved or resized) and the clock spacing, and
+``make rpf-base-signoff`` runs the sign-off. ``make rpf-metal-early`` makes
+the same edit on a placed database and runs the early and logic checks on
+it (``runs/rpf-metal.rst``).
 
 Banks read by a lookup
 ~~~~~~~~~~~~~~~~~~~~~~
