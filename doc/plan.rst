@@ -271,7 +271,7 @@ runs through its gate, and the gate loses least there:
 1.3, D gates in g26      +8.5         +25.1        -25.5        -8.9
 ======================== ============ ============ ============ ============
 
-These are placement figures in ps (route-5's netlist, ideal clocks), and the
+These are placement figures in ps (route-6's netlist, ideal clocks), and the
 new logic itself has 250 ps of slack at 840 ps. The 806 ps revision is
 therefore at risk at ``rsp_action[0]`` and is judged on its routed
 database.
@@ -606,12 +606,12 @@ padded and nothing was cut to move the count toward the estimate.
 Netlist freeze
 --------------
 
-Release 1.2 is frozen on the route-5 database, built from an empty build
-folder by the flow of commit 49ab5b7 up to the post-route round and
-finished by the Vt stage and the stages after it at commit 026c498
-(``runs/route-pass5.rst``). Its RTL is the frozen 92b6c97, as in 1.1. It
-adds the spare cells of the floorplan section, so every stage from
-placement on differs from 1.1's. Its ECO revision is not yet built.
+Release 1.2 is frozen on the route-6 database, built from an empty build
+folder by ``make`` at commit 862e085 (``runs/route-pass6.rst``).
+Its RTL is that of commit 862e085, which changed how the error flag's rises
+reach IRQ_STATUS, so the netlist is synthesized again. It adds the spare
+cells of the floorplan section. Route-5, the 1.2 base before that RTL
+change, is recorded in ``runs/route-pass5.rst`` and is not shipped.
 
 Release 1.1 is frozen on the route-4 database, built from an empty build
 folder by the flow of commit be0106a and finished by that of commit

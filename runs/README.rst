@@ -262,5 +262,5 @@ Records of the runs that decided something:
 - ``eco-806-route4.rst``: the ECO rounds of release 1.1 on route-4.
 - ``route-pass5.rst``: route-5, the base of release 1.2 with spare cells,
   and its ECO round 2 that stopped in routing.
-- ``rpf-metal.rst``: the 1.3 metal edit on route-5's placed netlist, its
+- ``rpf-metal.rst``: the 1.3 metal edit on route-6's placed netlist, its
   logic checks against the patched netlist, and the place of its D gates.

@@ -3,7 +3,7 @@ Release 1.3 metal edit on the placed netlist
 
 The 1.3 wildcard is a metal-only change on the spare cells of release 1.2
 (``doc/plan.rst``, release 1.3 in metal). Its routed base was not built yet,
-so we made the netlist edit on route-5's placed and scan-stitched database
+so we made the netlist edit on route-6's placed and scan-stitched database
 (``4_1_scan.odb`` with its spare plan) by ``make rpf-metal-early
 RPF_EARLY_INPUT=... RPF_EARLY_PLAN=...``, after ``make rpf-copy rpf-synth``
 had built the patched netlist.
@@ -47,7 +47,7 @@ The unedited one::
 
 Of the 23, only the two ``rsp_action`` flops differ (``differs`` in the
 check's points). The other 21 are unmatched: the patched synthesis names 40
-flops of ``u_source_walker.level[6].key_delay`` differently from route-5's
+flops of ``u_source_walker.level[6].key_delay`` differently from route-6's
 netlist (``key_delay[10][0]`` for ``key_delay[0][10]``). The check matched
 them on the edited database, and left them and the flops that they feed
 unmatched once the two response flops failed.

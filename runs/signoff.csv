@@ -4,20 +4,20 @@ farad_mle-base,bench_latency_cycles,26
 farad_mle-base,bench_lookups_per_cycle,1
 farad_mle-base,bench_traffic_end_ns,343392
 farad_mle-base,bench_traffic_start_ns,326400
-farad_mle-base,cell_area_um2,5771.71
-farad_mle-base,core_area_um2,43328.9
-farad_mle-base,die_area_um2,45251.8
-farad_mle-base,excepted_endpoints,11148
+farad_mle-base,cell_area_um2,5788.64
+farad_mle-base,core_area_um2,43352.9
+farad_mle-base,die_area_um2,45276.5
+farad_mle-base,excepted_endpoints,11160
 farad_mle-base,exceptions,16
-farad_mle-base,hold_slack_ns,0.006838
+farad_mle-base,hold_slack_ns,0.006583
 farad_mle-base,max_delays_ns,37.52
 farad_mle-base,multicycles,2
 farad_mle-base,period_ns,0.84
-farad_mle-base,power_mw,97.9646
-farad_mle-base,setup_slack_ns,0.009922
-farad_mle-base,synth_cells,29831
-farad_mle-base,timed_endpoints,33884
-farad_mle-base,wire_length_um,383401
+farad_mle-base,power_mw,98.12
+farad_mle-base,setup_slack_ns,0.00609
+farad_mle-base,synth_cells,29975
+farad_mle-base,timed_endpoints,33902
+farad_mle-base,wire_length_um,382230
 farad_mle-eco,bench_cycles,20229
 farad_mle-eco,bench_latency_cycles,26
 farad_mle-eco,bench_lookups_per_cycle,1
