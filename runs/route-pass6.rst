@@ -118,5 +118,5 @@ database, at commit 87ddec2 with the files of this build, gave::
     SIGNOFF PASS farad_mle-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The run took 28 minutes, mutants being the longest check. The bench was
-still the eleven runs of release 1.1 with the four of the spare and reset
-work, since the test of the new interrupt rule had not landed.
+that of commit 862e085 (15 of 15 items), since the test of the new
+interrupt rule had not landed yet.
