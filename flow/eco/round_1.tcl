@@ -7,8 +7,9 @@ source [file join [file dirname [info script]] .. open.tcl]
 # words, and the key compares of the walkers. ASAP7's flavours share one
 # footprint and one pin layout, so this round swaps the cells of every path
 # within ECO_VT_MARGIN of failing to SLVT and changes no wire and no place.
-# A swap that takes a hold check at FF below ECO_VT_HOLD_MARGIN is undone and
-# not tried again. Cells with a clock net on a pin other than a register's
+# A swap that takes a hold check at SS or FF below ECO_VT_HOLD_MARGIN is
+# undone and not tried again. SS counts too, because the tree's skew grows
+# with its delay there, and an SLVT flop on a short scan path then misses. Cells with a clock net on a pin other than a register's
 # clock pin (clock buffers, clock gates) are left alone.
 
 set output $::env(ECO_OUTPUT)
@@ -54,10 +55,11 @@ proc path_cells {path_end} {
   return [dict values $cells]
 }
 proc figures {} {
-  return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps" \
+  return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps, hold SS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_scene $::slow max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::slow max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]]
+    [sta::time_sta_ui [sta::worst_slack_scene $::fast min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $::slow min]]]
 }
 proc failing_paths {limit} {
   set lines {}
@@ -88,7 +90,7 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     }
   }
   set undone 0
-  foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 -endpoint_path_count 1 \
+  foreach path_end [find_timing_paths -path_delay min -scenes {SS FF} -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $::env(ECO_VT_HOLD_MARGIN)] {
     foreach inst [path_cells $path_end] {
       if {[dict exists $swapped [$inst getName]]} {

@@ -266,9 +266,10 @@ proc figures {} {
   set worst [lmap path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 1] {get_property $path_end slack}]
   set failing [lmap path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 \
                                 -slack_max 0] {get_property $path_end slack}]
-  return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps" \
+  return [format "setup SS %.1f ps (TNS %.1f ps), hold FF %.1f ps, hold SS %.1f ps" \
     [tcl::mathfunc::min {*}$worst] [tcl::mathop::+ 0 {*}$failing] \
-    [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]]
+    [sta::time_sta_ui [sta::worst_slack_scene $::fast min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $::slow min]]]
 }
 proc failing_paths {limit} {
   set lines {}
@@ -355,9 +356,9 @@ foreach move $moves {
   apply_move [$block findInst $name] $step
 }
 lappend report "after replay: [figures]"
-set undone_hold [find_timing_paths -path_delay min -scenes FF -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+set undone_hold [find_timing_paths -path_delay min -scenes {SS FF} -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
 if {[llength $undone_hold]} {
-  utl::error FLW 121 "$round leaves [llength $undone_hold] hold misses at FF"
+  utl::error FLW 121 "$round leaves [llength $undone_hold] hold misses at SS or FF"
 }
 
 # PLACEMENT

@@ -10,7 +10,7 @@ read_constraints $::env(FLOW_SDC)
 
 # FIGURES
 set lines [list "$database at $::env(CLOCK_PERIOD) ps, parasitics extracted"]
-foreach {check corner min_max} {setup SS max hold FF min} {
+foreach {check corner min_max} {setup SS max hold FF min hold SS min} {
   set scene [sta::find_scene $corner]
   set paths [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   lappend lines [format "  %-5s %s  WNS %7.1f ps  TNS %9.1f ps  %d endpoints failing" $check $corner \
