@@ -14,16 +14,38 @@ is signed off at 840 ps (1.19 GHz). The ECO revision takes that netlist to
 806 ps (1.24 GHz) by timing-ECO rounds of Vt swaps, sizing and buffering.
 A chip clocked at 1.24 GHz instantiates the ECO revision, and a chip
 clocked at 1.19 GHz instantiates the base revision. Timed at 806 ps by
-the flow's report after its last stage, run route-4 misses setup by
-26.8 ps at SS, so the base does not serve the faster chip.
+the flow's report after its last stage, run route-6 misses setup by
+27.9 ps at SS, so the base does not serve the faster chip.
 
-These notes describe release 1.1. Base figures below come from run
-route-4, the routed base database (RTL of commit 92b6c97), and from its
-sign-off run of commit 0c2b7cb, which gave SIGNOFF PASS. Figures of the
-ECO revision come from its sign-off run with the files of commit 0e67afc,
-which a run at commit ae1d8e3, after round 2 was run again with the via
-resistance, repeated with the same figures. Power and IR-drop figures rest on the typical-only
-fakeram model and are estimates.
+These notes describe release 1.2. Base figures below come from run
+route-6, the routed base database (RTL of commit 862e085), and from its
+sign-off run with ``--record``, which gave SIGNOFF PASS. Figures of the ECO
+revision come from its own sign-off run with ``--record`` on round 2
+(``runs/eco-806-route6.rst``). Where a figure comes from an earlier
+release, the text names its run. Power and IR-drop figures rest on the
+typical-only fakeram model and are estimates.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 keeps 1.1's function at the request and response ports,
+latency, pin order, floorplan, macro placement, power grid and port
+budgets. Its netlist is a new freeze on new RTL, and its views must not be
+mixed with 1.1's. For the chip, the changes are:
+
+- IRQ_STATUS bit 0 is set at each rise of the core's error flag, an error
+  in the cycle of a snapshot with clear counting as one, so an
+  interrupt-driven handler is interrupted again by the next double-bit
+  error (interface specification, Register map). In 1.1 a flag that was
+  cleared while errors went on never set the bit again.
+- The die is 297.324 um wide, 0.162 um more than in 1.1, because the
+  starting utilization sizes the core from the synthesized area. The east
+  pins move out with the edge, and every other pin keeps its place.
+- 42 groups of spare cells stand in the base layers (Spare cells below).
+- The Liberty views carry sign-off's derated interface timing (Liberty
+  timing below). The 1.1 views left the derates out.
+- The base's mean ``core_clk`` arrival at SS is 368.5 ps, against 367.9
+  ps in 1.1. The chip's clock balance must use the figures below.
 
 Changes from release 1.0
 ------------------------
@@ -63,15 +85,15 @@ item                             base                             ECO
 ================================ ================================ ================================
 core clock period                840 ps                           806 ps
 request and response budgets     40% in and 45% out of 840 ps     the same shares of 806 ps
-pins, footprint, abstract LEF    297.162 x 152.28 um die          identical
-cell masters                     route-4 netlist                  3,563 cells changed in master,
+pins, footprint, abstract LEF    297.324 x 152.28 um die          identical
+cell masters                     route-6 netlist                  4,162 cells changed in master,
                                                                   4 removed, none added
-Liberty, netlist, SPEF, GDS      from route-4                     from the last ECO round
+Liberty, netlist, SPEF, GDS      from route-6                     from the last ECO round
 SDC                              func at 840 ps, shift            func at 806 ps, shift
 ================================ ================================ ================================
 
 Each ECO round may add or move at most 3% of the base's standard cells,
-which is 1,179 of route-4's 39,328 cells. The views of one revision
+which is 1,213 of route-6's 40,454 cells. The views of one revision
 belong together and are not mixed with those of the other, because the
 timing models differ with the changed cell masters.
 
@@ -215,12 +237,12 @@ The chip must:
   view (``-max``). We checked on a netlist with one instance of the block
   that OpenSTA then takes the early arrival from the one and the late from
   the other. At SS or TT alone such a hold check sees the late
-  clock-to-output, which on ``rsp_valid`` is 66.0 ps after sign-off's
+  clock-to-output, which on ``rsp_valid`` is 66.6 ps after sign-off's
   early figure at SS.
 - time the block with a propagated clock. Read by OpenSTA on a netlist
-  with one instance of the block, the base's func SS view gives the rise
-  of ``rsp_valid`` 537.247 ps after ``clk`` at 4 fF, the derated report's
-  figure. With an ideal clock OpenSTA subtracts the clock-tree-path arc
+  with one instance of the block, the base's func SS view, written from
+  route-4's files, gave the rise of ``rsp_valid`` 537.247 ps after ``clk``
+  at 4 fF, the derated report's figure. With an ideal clock OpenSTA subtracts the clock-tree-path arc
   (400.6 ps) and gives 136.6 ps.
 
 The setup and hold arcs are scalars taken at a 0 ps transition on the input,
@@ -242,16 +264,16 @@ missing table or a value that does not parse stops the check with exit 2.
 leaves it, which is what release 1.1 handed off, and shows the check failing
 on it and passing on the hand-off view in the same session.
 
-We measured the views of both revisions against the reports with the
-check of commit 9dab54b, on the release 1.1 databases and SPEF files
-(route-4 and ECO round 2). The 1.2 views were written from the same files
-with the hand-off scripts of commits cac1bc1 to 2e786e6, of which the last
-two change only the shift views. The view that ``make check-liberty-test``
-writes without the derates is byte for byte the release 1.1 func SS view
-once its supplies are rewritten. Each figure below is the view's
-value less the report's, in ps, rising and falling. The four views of a
-corner (base and ECO, func and shift) agree within 0.01 ps, because the
-ECO changed no cell on these paths and the shift mode times them alike.
+The derates were first folded in on the release 1.1 databases and SPEF
+files (route-4 and ECO round 2), with the check of commit 9dab54b and the
+hand-off scripts of commits cac1bc1 to 2e786e6, and the table below
+compares the 1.1 views with those reports. The view that ``make
+check-liberty-test`` writes without the derates is byte for byte the
+release 1.1 func SS view once its supplies are rewritten. Each figure is
+the view's value less the report's, in ps, rising and falling. The four
+views of a corner (base and ECO, func and shift) agreed within 0.01 ps,
+because the ECO changed no cell on these paths and the shift mode times
+them alike.
 
 The release 1.1 views, on the side of the clock-to-output that each view
 now carries:
@@ -266,23 +288,24 @@ TT     late, -11.9 / -12.4       -22.9 / -23.5     -17.0 / -17.0     12.8, 23.5,
 FF     early, +29.2 / +29.0      -18.7 / -19.2     -13.5 / -13.5     29.6, 19.2, 15.4
 ====== ========================= ================= ================= =====================
 
-In every 1.2 view each of these figures is within 0.001 ps of the report,
-for all 37 ``rsp_*`` outputs and all 91 ``req_*`` inputs. The reports
-themselves (base, func) are:
+On route-6 and its ECO round 2, ``make check-liberty`` finds each of
+these figures within 0.001 ps of the report in every view, for all 37
+``rsp_*`` outputs and all 91 ``req_*`` inputs. The reports themselves
+(route-6, func) are:
 
 ====== ========================= ========================= ================= =================
 corner ``rsp_valid`` late        ``rsp_valid`` early       ``req_valid``     ``req_valid``
        clock-to-output           clock-to-output           setup             hold
 ====== ========================= ========================= ================= =================
-SS     537.247 / 535.563         471.224 / 470.021         -12.072 / 15.374  254.257 / 266.578
-TT     403.199 / 403.279         354.046 / 354.284         -9.116 / 10.125   200.236 / 208.257
-FF     326.765 / 327.434         287.261 / 287.930         -8.618 / 6.634    169.886 / 178.808
+SS     549.170 / 547.682         482.556 / 481.314         -12.557 / 17.651  249.714 / 256.310
+TT     409.221 / 409.108         359.746 / 359.738         -18.871 / -3.815  195.126 / 201.644
+FF     329.875 / 330.314         290.167 / 290.583         -23.113 / -13.921 164.443 / 172.740
 ====== ========================= ========================= ================= =================
 
 The side of the clock-to-output that a view does not carry stays apart from
-the report by the difference of the two columns: the SS views are 66.0 /
-65.5 ps late on the early side, the TT views 49.2 / 49.0 ps, and the FF
-views 39.5 / 39.5 ps early on the late side. This is the weakness that
+the report by the difference of the two columns: the SS views are 66.6 /
+66.4 ps late on the early side, the TT views 49.5 / 49.4 ps, and the FF
+views 39.7 / 39.7 ps early on the late side. This is the weakness that
 remains, and the chip must follow the rules above for hold from the outputs.
 We tried to carry both sides in the hand-off. ``write_timing_model`` has no
 option for it. A second ``rising_edge`` group with the early table in the
@@ -295,7 +318,7 @@ such views.
 
 The clock-to-output tables are exact at 4 fF and hold within 1 ps of the
 report from 1.44 to 11.52 fF on every ``rsp_*`` output. We measured this on
-the base's func SS and FF views, with the SPEF read again after each change
+the base's func SS and FF views written from route-4's files, with the SPEF read again after each change
 of load so that the reduced parasitics follow it. Outside that range the view
 is early against the report, because the tables scale the output buffer's
 own delay and leave out the resistance of the block's wire to the pin:
@@ -320,10 +343,11 @@ the block's netlist and SPEF.
 Pins
 ----
 
-The table gives the pins of route-4's routed DEF (PINS section), which are
-those of release 1.0.
+The table gives the pins of route-6's routed DEF (PINS section). They
+are those of release 1.0 and 1.1, except that the east pins sit on the
+edge of the wider die (x = 297.282 um).
 Coordinates are pin centres in um from the lower-left corner of the
-297.162 x 152.28 um die. Signal pins are 0.024 um wide and 0.084 um deep
+297.324 x 152.28 um die. Signal pins are 0.024 um wide and 0.084 um deep
 on a 0.096 um pitch, except ``clk``, which is 0.5 um deep. The buses of
 one group are interleaved along its extent, and the abstract LEF gives the
 order.
@@ -371,21 +395,20 @@ therefore stay well below the core clock's frequency, as it does at 5 ns.
 Each clock has a balanced tree in the block. The port budgets below
 count from the mean clock arrival at the block's registers, so the chip
 must balance ``clk`` and ``ctl_clk`` to the block's pins earlier than to
-its own flops by these insertion delays. The figures are from the sign-off
-run of route-4 (commit 0c2b7cb):
+its own flops by these insertion delays. The figures are the own port
+register check's on route-6 (``make check-clock``, hand-off SPEF):
 
 =========== ========== ========== ==========
 clock       SS         TT         FF
 =========== ========== ========== ==========
-core_clk    367.9 ps   277.2 ps   225.6 ps
-ctl_clk     119.2 ps   87.3 ps    68.9 ps
+core_clk    368.5 ps   278.0 ps   226.3 ps
+ctl_clk     118.0 ps   86.4 ps    68.2 ps
 =========== ========== ========== ==========
 
-All 148 port registers of ``core_clk`` are within 34.8 ps of the mean at SS in
-the same run, against the limit of 42 ps at 840 ps and 40.3 ps at 806 ps.
-The ECO revision keeps the clock tree, and its sign-off run measures a mean
-``core_clk`` arrival of 367.9 ps at SS, with its port registers within
-34.8 ps of it.
+All 148 port registers of ``core_clk`` are within 37.8 ps of the mean at
+SS, against the limit of 42 ps at 840 ps and 40.3 ps at 806 ps. The ECO
+revision keeps the clock tree, and the same check on it gives the same
+mean and the same 37.8 ps.
 
 Resets
 ------
@@ -489,9 +512,9 @@ pitch east to west below them. The chip's bump array must feed each strap
 along its length, because the block's drop figure assumes ideal supplies on
 all 28 strap shapes.
 
-The sign-off run of route-4 (commit 0c2b7cb) gives a static drop of 1.379%
-on VDD (9.65 mV) and 1.380% on VSS (9.66 mV) at TT and 0.7 V, both worst at
-the S5 macro. The specification's limit is 2% per rail for the chip as a
+The sign-off run of route-6 gives a static drop of 1.381% on VDD (9.66
+mV) and 1.381% on VSS (9.67 mV) at TT and 0.7 V, both worst at the S5
+macro. The specification's limit is 2% per rail for the chip as a
 whole, and the drops of the chip's grid and of the block add. The block
 uses 69% of that budget, so the chip's grid from the bumps to the M9
 straps must drop at most 0.62% per rail (4.3 mV at 0.7 V). The ECO
@@ -514,24 +537,24 @@ all               19                   27.2 mW
 
 Sign-off adds these figures unscaled to each macro instance at both
 periods, so they are conservative for the base. With them, the sign-off
-run of route-4 gives 98.1 mW at TT on the testbench's sustained workload at
+run of route-6 gives 98.1 mW at TT on the testbench's sustained workload at
 840 ps. The ECO revision's sign-off run gives
-101.0 mW on the same workload at 806 ps.
+101.1 mW on the same workload at 806 ps.
 
 Scan
 ----
 
-All flops are scan flops (``SDFHx1``) except the 16 synchronizer stages.
-Chains stay inside one clock domain. The chains below were traced and
-shifted by route-4's scan shift check (commit 0c2b7cb), 5,974 scan flops in
+All flops are scan flops (``SDFHx1``) except the 20 synchronizer stages
+and the spare flops. Chains stay inside one clock domain. The chains below
+were traced and shifted by route-6's scan shift check, 5,976 scan flops in
 all. The ECO keeps the logic of the frozen netlist, which sign-off's frozen
 check holds, and with it the chains.
 
 =========================== =========== ============= =============================
 chains                      clock       flops each    ``scan_out`` after the fill
 =========================== =========== ============= =============================
-0, 2, 3, 5, 7 to 11, 14     core_clk    376           the bits as shifted in
-1, 4, 6, 12, 13             core_clk    375           the bits inverted
+0 to 4, 6 to 12             core_clk    376           the bits as shifted in
+5, 13, 14                   core_clk    375           the bits inverted
 15                          ctl_clk     339           the bits inverted
 =========================== =========== ============= =============================
 

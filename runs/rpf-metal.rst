@@ -82,6 +82,30 @@ wires::
 
   [ERROR FLW-0140] round_metal has nets without wires
 
-Not run: the edit, routing, finish, GDS and sign-off on a routed 1.2
-database (``make rpf-base``, ``make rpf-eco`` and their sign-off), and any
+On the routed base
+-------------------
+
+``make rpf-base`` then ran on route-6's final database, copied and checked
+by hash. The edit used the same 21 spares and touched 67 nets, and
+``flow/eco/route.sh`` routed them with every other net held. Each pass
+left corner-spacing markers that the base lacks, and one of them stayed
+from pass 2 to pass 6, on M3 between the rerouted ``_00227_``
+(``star_found_n``, the register output that ``spare_g23_nor2`` reads) and
+a clock net that may not move::
+
+    14 markers that the base does not have, 20 nets to route again
+    4 markers that the base does not have, 23 nets to route again
+    2 markers that the base does not have, 24 nets to route again
+    2 markers that the base does not have, 25 nets to route again
+    new marker: Corner Spacing between _00227_ and clknet_4_0_0_u_probe.overflow_bank\[1\].raw_clk
+    1 markers that the base does not have, 25 nets to route again
+
+The marker is 18 by 2 nm at (245.07, 39.21) um. We stopped the run at
+pass 7, and ``make rpf-eco`` after its first pass, since the two routers
+took 24 GB between them and a fresh-clone build of release 1.2 needed the
+memory. The router destroys and routes again the whole of each touched net,
+so the existing wire of ``star_found_n`` moves too. Routing only the new
+branch, or tapping the register output elsewhere, are the next steps.
+
+Not run: the finish, GDS and sign-off of either 1.3 revision, and any
 timing with a built clock tree or extracted parasitics.
