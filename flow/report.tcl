@@ -11,7 +11,7 @@ source $platform/setRC.tcl
 # Extracted parasitics reach only the first corner of a session, so each
 # corner reads them back from a SPEF. The constraints follow them, since the
 # port budgets' reference register is chosen from the timed tree.
-if {$stage in {5_route 5_2_post 6_final}} {
+if {$stage in {5_route 5_2_post 5_3_vt 6_final}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   if {[llength $corners] > 1} {
     file mkdir $build/scratch

@@ -206,7 +206,7 @@ scripts.
      - 0
      - 0
      - 5,772 (40,143 cells, 756 spares)
-   * - eco-2 (1.2)
+   * - eco-2 (route-5)
      - 92b6c97
      - ECO round 2, stopped in routing
      - 806
@@ -238,6 +238,57 @@ scripts.
      - 0
      - 5,676 (39,324 cells)
 
+   * - route-6
+     - 862e085
+     - post-route round
+     - 840
+     - +3.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,789 (40,454 cells, 756 spares)
+   * - route-6
+     - 862e085
+     - Vt stage, GDS, sign-off
+     - 840
+     - +6.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,789 (40,454 cells, 756 spares)
+   * - eco-1 (1.2)
+     - 862e085
+     - ECO round 1
+     - 806
+     - -7.5
+     - -7.5
+     - +5.0
+     - n/a
+     - 0
+     - 5,789 (40,454 cells)
+   * - eco-2 (1.2)
+     - 862e085
+     - ECO round 2, GDS, sign-off
+     - 806
+     - +0.5
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 5,788 (40,450 cells)
+   * - metal (1.3)
+     - 862e085
+     - metal edit on route-6, stopped in routing
+     - 840
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 marker
+     - n/a
+
 Route-3's, route-4's and the ECO rounds' figures are the flow's own reports with
 extracted parasitics; the sign-off figures are in their records. The row
 eco-2 (1.1) is round 2 run again at commit ae1d8e3, with the via
@@ -260,7 +311,13 @@ Records of the runs that decided something:
 - ``route-pass4.rst``: the fourth pass, the base of release 1.1, with the
   corrected clock tree and post-route stages and without the Vt stage.
 - ``eco-806-route4.rst``: the ECO rounds of release 1.1 on route-4.
-- ``route-pass5.rst``: route-5, the base of release 1.2 with spare cells,
-  and its ECO round 2 that stopped in routing.
+- ``route-pass5.rst``: route-5, the first base of release 1.2 with spare
+  cells, on the RTL before the error-notice change, and its ECO round 2
+  that stopped in routing. It is not shipped.
+- ``route-pass6.rst``: route-6, the base of release 1.2, on the RTL with
+  the error-notice handshake.
+- ``eco-806-route6.rst``: the ECO rounds of release 1.2 on route-6, with
+  the first run's hold miss at SS.
 - ``rpf-metal.rst``: the 1.3 metal edit on route-6's placed netlist, its
-  logic checks against the patched netlist, and the place of its D gates.
+  logic checks against the patched netlist, the place of its D gates, and
+  its routing on route-6 that stopped on one marker.

@@ -75,10 +75,11 @@ The post-route round repaired once and routed every signal net again::
     round 2, extracted: setup SS 3.7 ps, hold FF 7.7 ps (with margins), slew misses 0, capacitance misses 0
 
 The Vt stage then swapped 32 cells on the probe's label-delay and bucket
-paths to SLVT in one pass, for setup +6.1 ps and hold +6.6 ps. The Vt
-row gives the stage's own figures. The stage report of ``5_3_vt.odb``
-reads +1.0 / +5.9, because ``flow/report.tcl`` estimates parasitics from
-placement for that stage, where it extracts them for the others.
+paths to SLVT in one pass, for setup +6.1 ps and hold +6.6 ps. The stage
+report of ``5_3_vt.odb`` first read +1.0 / +5.9, because
+``flow/report.tcl`` estimated parasitics from placement for that stage and
+extracted them for the others. With the stage added to the extracted ones
+(commit after 1e7f415) it reads +6.1 / +6.6, as the stage itself does.
 
 Global route had no overflow, and detailed route left 0 violations.
 Final utilization is 55.4% (55.2% without the spares) and the SLVT share
