@@ -79,7 +79,7 @@ paths to SLVT in one pass, for setup +6.1 ps and hold +6.6 ps. The stage
 report of ``5_3_vt.odb`` first read +1.0 / +5.9, because
 ``flow/report.tcl`` estimated parasitics from placement for that stage and
 extracted them for the others. With the stage added to the extracted ones
-(commit after 1e7f415) it reads +6.1 / +6.6, as the stage itself does.
+(commit b4843e5) it reads +6.1 / +6.6, as the stage itself does.
 
 Global route had no overflow, and detailed route left 0 violations.
 Final utilization is 55.4% (55.2% without the spares) and the SLVT share
