@@ -2282,6 +2282,234 @@ module farad_mle_tb;
     check_phase_hits("control reset");
   endtask
 
+  // ERROR INTERRUPT
+  // Two round trips of the error notice, with room for the registered ctl_irq.
+  localparam int IRQ_SETTLE = 20;
+  localparam int ERROR_WORD = 12;
+  localparam int CLOSE_TRIALS = 72;
+
+  // same data, two flipped data bits
+  task automatic double_error_word(input int index, input int bit_a, input int bit_b);
+    logic [31:0] inject = inject_value(bit_a, 1'b1, bit_b, 1'b1);
+    write_word(path_table[index], path_address[index], path_data[index], inject);
+    check_word(path_table[index], path_address[index], apply_inject(encode(path_table[index], path_data[index]), inject),
+               $sformatf("double-bit injection %08h", inject));
+  endtask
+
+  task automatic wait_irq_rise(input int limit, input string what);
+    int cycles = 0;
+    while (ctl_irq !== 1'b1 && cycles < limit) begin
+      @(posedge ctl_clk);
+      cycles++;
+    end
+    if (ctl_irq !== 1'b1)
+      fail($sformatf("%s: ctl_irq still low after %0d ctl_clk cycles", what, limit));
+  endtask
+
+  task automatic check_interrupt(input logic [31:0] expected_value, input logic level, input string what);
+    logic [31:0] value;
+    control_read(IRQ_STATUS, value);
+    if (value !== expected_value)
+      fail($sformatf("%s: IRQ_STATUS %h, expected %h", what, value, expected_value));
+    check_irq(level, what);
+  endtask
+
+  // The lookups go back to misses, and the flag and IRQ_STATUS are cleared once the errors have left the pipeline.
+  // A falling flag sets nothing, so IRQ_STATUS must stay clear.
+  task automatic clear_error_state(input string what);
+    logic [31:0] sec;
+    logic [31:0] ded;
+    logic [31:0] flags;
+    own_repeat = 1'b0;
+    wait_core_cycles(LATENCY + 4);
+    snapshot(1'b1, sec, ded, flags);
+    control_write(IRQ_STATUS, 32'h3);
+    repeat (IRQ_SETTLE) @(posedge ctl_clk);
+    check_interrupt(32'h0, 1'b0, {what, ", flag cleared with no error"});
+    sec_expected = 0;
+    ded_expected = 0;
+    flag_expected = 1'b0;
+  endtask
+
+  // The clear's rise comes after the IRQ_STATUS write, so bit 0 must be set again. DED_COUNT must hold the errors
+  // answered between the clear and the copy, and no more than those answered from the first command to the copy.
+  task automatic error_after_clear();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] ded;
+    logic [31:0] flags;
+    int before_clear;
+    int after_clear;
+    int before_copy;
+    int after_copy;
+    longint done_edge;
+    own_repeat = 1'b1;
+    wait_irq_rise(400, "first double-bit error");
+
+    // interrupt handler
+    before_clear = ded_responses;
+    control_write(IRQ_STATUS, 32'h1);
+    control_write(COMMAND, (1 << 2) | OP_SNAPSHOT);
+    expect_command_end(1'b0, "snapshot with clear at the interrupt");
+    done_edge = core_edge;
+    wait (core_edge >= done_edge + LATENCY + 2);
+    after_clear = ded_responses;
+    wait (core_edge >= done_edge + 300);
+
+    // state after 300 cycles
+    control_read(STATUS, status);
+    if (status[BUSY] || !status[DONE] || !status[ERROR_FLAG])
+      fail($sformatf("300 cycles after the snapshot with clear: STATUS %h, expected done and the error flag", status));
+    before_copy = ded_responses;
+    control_write(COMMAND, OP_SNAPSHOT);
+    expect_command_end(1'b0, "snapshot after the errors went on");
+    done_edge = core_edge;
+    control_read(DED_COUNT, ded);
+    control_read(IRQ_STATUS, value);
+    if (value !== 32'h3)
+      fail($sformatf("errors after a snapshot with clear: IRQ_STATUS %h, expected 00000003", value));
+    if (ctl_irq !== 1'b1)
+      fail("errors after a snapshot with clear: ctl_irq low with IRQ_STATUS bit 0 enabled");
+    control_read(ERROR_SNAPSHOT, flags);
+    if (flags[0] !== 1'b1)
+      fail($sformatf("errors after a snapshot with clear: ERROR_SNAPSHOT %h, expected the flag", flags));
+    wait (core_edge >= done_edge + LATENCY + 2);
+    after_copy = ded_responses;
+    if (int'(ded) < before_copy - after_clear || int'(ded) > after_copy - before_clear)
+      fail($sformatf("DED_COUNT %0d after the clear, expected %0d to %0d", ded, before_copy - after_clear,
+                     after_copy - before_clear));
+    $display("errors after a snapshot with clear: IRQ_STATUS %h, ctl_irq %b, DED_COUNT %0d", value, ctl_irq, ded);
+  endtask
+
+  // The errors start a little earlier in each trial, so that the first rise moves from after the IRQ_STATUS write
+  // to well before it, and the snapshot's rise comes at once after the write. Bit 0 must end set in every trial.
+  // Only a trial with ctl_irq up before the write shows that the write cleared the first rise's bit, so the sweep
+  // must contain one. In such a trial bit 0 must read clear until the snapshot, since the first rise sets it once.
+  task automatic close_rises();
+    logic [31:0] value;
+    int cleared = 0;
+    for (int n = 0; n < CLOSE_TRIALS; n++) begin
+      irq_seen = 1'b0;
+      own_repeat = 1'b1;
+      wait_core_cycles(n);
+      control_write(IRQ_STATUS, 32'h1);
+      if (irq_seen && irq_rise_time <= last_served_time) begin
+        cleared++;
+        control_read(IRQ_STATUS, value);
+        if (value[0] !== 1'b0)
+          fail($sformatf("errors from %0d core cycles before the IRQ_STATUS write: IRQ_STATUS %h after it, with one rise",
+                         n, value));
+      end
+      control_write(COMMAND, (1 << 2) | OP_SNAPSHOT);
+      expect_command_end(1'b0, "snapshot with clear after the first error");
+      repeat (IRQ_SETTLE) @(posedge ctl_clk);
+      control_read(IRQ_STATUS, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("errors from %0d core cycles before the IRQ_STATUS write: IRQ_STATUS %h, expected bit 0", n,
+                       value));
+      if (ctl_irq !== 1'b1)
+        fail($sformatf("errors from %0d core cycles before the IRQ_STATUS write: ctl_irq low", n));
+      clear_error_state("after two close rises");
+    end
+    $display("close rises: %0d of %0d trials raised ctl_irq before the IRQ_STATUS write", cleared, CLOSE_TRIALS);
+    if (cleared == 0)
+      fail("close rises: no trial raised ctl_irq before the IRQ_STATUS write");
+  endtask
+
+  // The flag stays up through the control reset, so only the rise after a snapshot with clear may set bit 0.
+  task automatic control_reset_with_errors();
+    logic [31:0] status;
+    logic [31:0] value;
+    int edges;
+    own_repeat = 1'b1;
+    wait_irq_rise(400, "errors before the control reset");
+    repeat (IRQ_SETTLE) @(posedge ctl_clk);
+    control_reset_pulse(2);
+    repeat (3) @(posedge ctl_clk);
+    control_access(1'b0, IRQ_STATUS, '0, value, edges);
+    if (!served_at_edge_four())
+      fail($sformatf("IRQ_STATUS read presented for edge 4 served %0.1f ns after the control reset", last_served_time -
+                     control_rise_time));
+    if (value !== '0)
+      fail($sformatf("IRQ_STATUS %h at edge 4 after the control reset", value));
+    check_register(IRQ_ENABLE, 32'h0, "after the control reset");
+    wait_not_busy(status);
+    control_write(IRQ_ENABLE, 32'h1);
+    repeat (2 * IRQ_SETTLE) @(posedge ctl_clk);
+    check_error_flag(1'b1, "errors through the control reset");
+    check_interrupt(32'h0, 1'b0, "flag up through the control reset");
+    control_write(COMMAND, (1 << 2) | OP_SNAPSHOT);
+    expect_command_end(1'b0, "snapshot with clear after the control reset");
+    repeat (IRQ_SETTLE) @(posedge ctl_clk);
+    check_interrupt(32'h3, 1'b1, "rise after the control reset");
+    clear_error_state("after the control reset");
+  endtask
+
+  // A core reset clears the flag and sets nothing. Errors after it rise again, from the request at edge 4.
+  task automatic core_reset_with_flag();
+    for (int n = 0; n < 2; n++) begin
+      own_repeat = 1'b1;
+      wait_irq_rise(400, "errors before the core reset");
+      control_write(IRQ_STATUS, 32'h1);
+      repeat (IRQ_SETTLE) @(posedge ctl_clk);
+      check_interrupt(32'h0, 1'b0, "one rise, bit 0 cleared at once");
+      own_repeat = 1'b0;
+      wait_core_cycles(LATENCY + 4);
+      check_error_flag(1'b1, "before the core reset");
+      core_reset_pulse(2 + 4 * n);
+      repeat (IRQ_SETTLE) @(posedge ctl_clk);
+      check_error_flag(1'b0, "after the core reset");
+      check_interrupt(32'h0, 1'b0, "core reset with the flag up");
+    end
+
+    // reset with the errors going on
+    own_repeat = 1'b1;
+    wait_irq_rise(400, "errors before the core reset");
+    repeat (IRQ_SETTLE) @(posedge ctl_clk);
+    control_write(IRQ_STATUS, 32'h1);
+    quiet_after_reset = 1'b1;
+    core_reset_pulse(3);
+    repeat (IRQ_SETTLE) @(posedge ctl_clk);
+    quiet_after_reset = 1'b0;
+    check_error_flag(1'b1, "errors after the core reset");
+    check_interrupt(32'h1, 1'b1, "errors after the core reset");
+    clear_error_state("after the core resets");
+  endtask
+
+  task automatic run_error_interrupt();
+    logic [31:0] sec;
+    logic [31:0] ded;
+    logic [31:0] flags;
+    // route through every bank
+    write_own_path(1'b1);
+    own_pair(EFFECT_CLEAN);
+    double_error_word(ERROR_WORD, 5, 40);
+    wait_core_cycles(LATENCY + 4);
+    snapshot(1'b1, sec, ded, flags);
+    control_write(IRQ_STATUS, 32'h3);
+    control_write(IRQ_ENABLE, 32'h1);
+    check_interrupt(32'h0, 1'b0, "before the errors");
+    own_request = {1'b1, OWN_SOURCE, OWN_GROUP, OWN_IIF, 16'h0000};
+    own_expected = error_response(16'h0000);
+    idle_gap = 127;
+    traffic_on = 1'b1;
+
+    error_after_clear();
+    clear_error_state("after the first case");
+    close_rises();
+    control_reset_with_errors();
+    core_reset_with_flag();
+
+    traffic_on = 1'b0;
+    drain();
+    idle_gap = 48;
+    control_write(IRQ_ENABLE, 32'h0);
+    control_write(IRQ_STATUS, 32'h3);
+    restore(ERROR_WORD);
+    own_pair(EFFECT_CLEAN);
+    check_counters(1'b0, "after the interrupt test");
+  endtask
+
   // REGISTER MAP
   function automatic logic listed(input int address);
     return address <= 8'h0D || (address >= 8'h10 && address <= 8'h1A) || address == 8'h1F;
@@ -2705,8 +2933,12 @@ module farad_mle_tb;
       run_updates();
     else if (test_name == "ordering")
       run_ordering();
-    else if (test_name == "ecc")
+    // The ecc run also carries the interrupt test, because the 1.3 copy's bench already has the twelve runs that
+    // sign-off allows.
+    else if (test_name == "ecc") begin
       run_ecc();
+      run_error_interrupt();
+    end
     else if (test_name == "probe")
       run_probe();
     else if (test_name == "rpf")
@@ -2721,6 +2953,8 @@ module farad_mle_tb;
       run_register_map();
     else if (test_name == "decode")
       run_decode();
+    else if (test_name == "error_interrupt")
+      run_error_interrupt();
     else
       fail({"unknown test ", test_name});
     finish_bench();

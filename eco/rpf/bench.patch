@@ -11,7 +11,7 @@ index 2b6cf5b..f047cdb 100644
        "+test=core_reset_phases +phase_ps=4128",
        "+test=control_reset_phases +phase_ps=4541",
 diff --git a/tb/farad_mle_tb.sv b/tb/farad_mle_tb.sv
-index ed63e73..44a97fb 100644
+index 40c87a2..6b8378f 100644
 --- a/tb/farad_mle_tb.sv
 +++ b/tb/farad_mle_tb.sv
 @@ -1313,6 +1313,7 @@ module farad_mle_tb;
@@ -52,7 +52,7 @@ index ed63e73..44a97fb 100644
    // RESET HELPERS
    localparam int PHASE_REQUEST = 0;
    localparam int PHASE_WAITING = 1;
-@@ -2711,6 +2717,8 @@ module farad_mle_tb;
+@@ -2943,6 +2949,8 @@ module farad_mle_tb;
        run_probe();
      else if (test_name == "rpf")
        run_rpf();
