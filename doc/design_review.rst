@@ -189,8 +189,8 @@ planted faults of the 1.3 condition) belongs to release 1.3.
      - serious
      - Spare gates are don't-touch and spare flops fixed but free. The
        buffer removal passes over ``spare_*`` by name.
-     - Run route-5 through the tree stage, with the spare census after it
-       on every stage's database. The old removal stopped with ODB-0362 on
+     - Runs route-5 and route-6 through the tree stage, with the spare
+       census after it on the final databases. The old removal stopped with ODB-0362 on
        a spare buffer when run on the spare database.
    * - L3
      - A spare flop with its clock tied low stops placement's
@@ -209,6 +209,7 @@ planted faults of the 1.3 condition) belongs to release 1.3.
      - The 1.2 records give the SHA-256 of both revisions' ``6_final.def``
        and ``6_final.v``. The 1.3 stage compares the rebuilt files with
        them and stops before any edit when they differ.
-     - The hashes in ``runs/route-pass5.rst`` and
-       ``runs/eco-806-route5.rst``. The comparison itself is run by the
-       1.3 stage.
+     - The hashes of the shipped 1.2 in ``runs/route-pass6.rst`` and
+       ``runs/eco-806-route6.rst``. The 1.3 stage checks its copies of the
+       files against hashes taken when it copies them, and does not yet
+       compare them with these.

@@ -143,6 +143,22 @@ and 26.3 ps on macros, no cell without a load, the six Liberty views with
 their supplies and their derated timing, and the spare census (42 groups,
 756 spares as planned).
 
+The same command with ``--release`` and its own ``--out``, at commit
+f33cc56 with the bench's new ``error_interrupt`` test, gave::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS farad_mle-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Released hashes
+---------------
+
+SHA-256 of the ECO revision of release 1.2, from this build::
+
+    9bc1640f40c39825dae95ffb6eb6426c7ea1c70fbc86c21ad7232520584b2c76  6_final.def
+    03493e4da178142b5d3d20e7034128db2810381553a1c8fa6844b7a755acc3c2  6_final.v
+
 Not checked
 -----------
 

@@ -121,3 +121,16 @@ database, at commit 87ddec2 with the files of this build, gave::
 The run took 28 minutes, mutants being the longest check. The bench was
 that of commit 862e085 (15 of 15 items), since the test of the new
 interrupt rule had not landed yet.
+
+The same command with ``--release`` and its own ``--out``, at commit
+f33cc56 with the bench's new ``error_interrupt`` test, gave::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     lines 488 of 488, branches 174 of 174
+    PASS  mutants      29 of 30 caught, control 19 of 20
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS farad_mle-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant draw set aside two mutants by rule and drew others, so its
+count differs from the record run's 28 of 30.
