@@ -159,6 +159,9 @@ SHA-256 of the ECO revision of release 1.2, from this build::
     9bc1640f40c39825dae95ffb6eb6426c7ea1c70fbc86c21ad7232520584b2c76  6_final.def
     03493e4da178142b5d3d20e7034128db2810381553a1c8fa6844b7a755acc3c2  6_final.v
 
+A fresh clone of commit 3d4f3cf with an empty build folder rebuilt the
+ECO revision by ``make handoff`` at 8 threads with the same two hashes.
+
 Not checked
 -----------
 

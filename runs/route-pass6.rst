@@ -103,6 +103,9 @@ SHA-256 of the base revision of release 1.2, from this build::
     1b5fd036fe843e1ff0500bb25377fc3a0c98342241c9e1bf64c9e4a4ca4474a7  6_final.def
     480cdec41081b67198a967e68f239a4942359d32aa00a0f3685a8f69dc6f577d  6_final.v
 
+A fresh clone of commit 3d4f3cf with an empty build folder rebuilt the
+base by ``make handoff`` at 8 threads with the same two hashes.
+
 Sign-off
 --------
 
