@@ -136,10 +136,12 @@ the same cycle as a clear counting as one. Each rise reaches the control
 side as a notice that the core holds until the control side's copy of it
 comes back, a round trip of at most six ``ctl_clk`` periods and seven core
 cycles. Rises closer together than that set it for the first, and once more
-for the rest when the round trip ends. A control reset clears it, and a flag
-that is up at the reset sets it again only at its next rise. A rise less
-than two ``ctl_clk`` periods before a core reset may set nothing, since the
-reset also clears the flag. Bit 1 is set when a command ends (done or
+for the rest when the round trip ends. A control reset clears it. A rise less
+than a round trip and three ``ctl_clk`` periods before ``ctl_rst_n`` rises
+may set it again after the reset, and a flag that rose earlier sets it
+again only at its next rise. A rise less than a round trip and three
+``ctl_clk`` periods before ``rst_n`` falls may set nothing, since the reset
+also clears the flag. Bit 1 is set when a command ends (done or
 aborted).
 
 Table numbers
